@@ -1,0 +1,423 @@
+Pamlico-CMP specification
+=========================
+
+Pamlico-CMP collects per-cell statistics of the mapping from an SDR picture to
+its HDR chroma over one video frame, and returns the coefficients of an
+eight-term MMR predictor together with a padded 3-D table of HDR chroma means.
+It is hardened as one flat ASAP7 block, ``pamlico_cmp``, with eight
+fakeram7_64x256 banks, a core clock ``clk`` of 1.125 GHz (888.8 ps) and an
+asynchronous configuration clock ``cfg_clk`` of 250 MHz (4.0 ns).
+
+The block's ports, registers and result formats are given in the interface
+manual (Pamlico-CMP interface). This document gives the function, the
+pipeline, the memories, the clocking and resets, the floorplan and the
+budgets. Where the two documents overlap, they state the same rule.
+
+Normal operation
+----------------
+
+After reset the host writes the seven luma bin edges and commits them
+(``EDGE_COMMIT``), and writes the ridge term. The block then raises
+``sample_ready``. A frame is a sequence of beats on the sample port, each
+holding two samples, and it ends with the beat that has ``sample_last`` set.
+A frame therefore holds an even number of samples, at least two.
+
+While a frame streams, every sample is mapped to one cell of an 8x8x8 lattice
+and its count and five channel sums are added into that cell's bank row.
+After the last beat, ``sample_ready`` stays low while the end of frame runs:
+the drain, the mean pass, the regression pass, the solve, the padding sweeps
+and the output. The output sends 8 coefficient beats and then 512 table beats
+on the result port, the last with ``result_last`` set, and clears each bank
+row behind the read-out. ``sample_ready`` rises again in the cycle after the
+last table beat has been accepted, so frames never overlap.
+
+Lattice
+-------
+
+A sample is the SDR triple (Y, Cb, Cr) at 10 bits and the HDR pair (HCb, HCr)
+at 12 bits. Its cell is (y, cb, cr) with
+
+* y, the number of the seven luma edges E0 to E6 that are at or below Y
+  (0 to 7). The edges are meant to be non-decreasing, but the count is defined
+  for any values.
+* cb = Cb[9:7] and cr = Cr[9:7].
+
+The cell lives in bank ``(y + cb + 3*cr) mod 8`` at row ``8*cb + cr``. The
+lattice index of a cell is ``64*y + 8*cb + cr``, and lattice order is the
+order of that index. The eight cells of any axis line lie in eight different
+banks, so one access cycle reaches a whole line. The factor 3 puts the four
+cells around neutral chroma (cb and cr in 3 and 4) in four different banks.
+
+Bank rows
+---------
+
+Each bank is one fakeram7_64x256 macro (64 words of 256 bits) behind the
+wrapper ``bank_ram``. A row is written whole, because the macro has no write
+mask. Bits 255:192 are always written as zero.
+
+During ingest a row holds the sums, 192 bits in all:
+
+============  =========  ==========================================
+bits          width      field
+============  =========  ==========================================
+22:0          23         sample count
+55:23         33         sum of SDR Y
+88:56         33         sum of SDR Cb
+121:89        33         sum of SDR Cr
+156:122       35         sum of HDR Cb
+191:157       35         sum of HDR Cr
+============  =========  ==========================================
+
+The widths are exact for a frame of up to 2^23 - 1 samples (a 3840x2160
+frame has 8,294,400): 1023 x (2^23 - 1) < 2^33 and 4095 x (2^23 - 1) < 2^35.
+
+The mean pass rewrites every row in the mean layout:
+
+============  =========  ==========================================
+bits          width      field
+============  =========  ==========================================
+23:0          24         mean of HDR Cb (12 fractional bits)
+47:24         24         mean of HDR Cr
+48            1          occupied (count above zero)
+49            1          filled (set by the padding unit)
+63:50         14         zero
+85:64         22         mean of SDR Y (12 fractional bits)
+107:86        22         mean of SDR Cb
+127:108       20         zero
+149:128       22         mean of SDR Cr
+191:150       42         zero
+============  =========  ==========================================
+
+Bits 63:0 of a row in the mean layout are exactly the table beat of that cell.
+The padding unit rewrites bits 63:0 and writes bits 191:64 as zero, since the
+SDR means are no longer needed once the regression pass has run.
+
+The 64-bit slice of a row at bits ``64*k+63 : 64*k`` is beat k of the row.
+
+Arithmetic
+----------
+
+Sums and counts are exact integers. A mean is
+
+    mean = floor(sum * 2^12 / count)
+
+with 12 fractional bits, or 0 where the count is 0. An SDR mean is below
+2^22 and an HDR mean below 2^24.
+
+The regression works on features scaled to [0, 1): y = meanY x 2^-22,
+cb = meanCb x 2^-22, cr = meanCr x 2^-22 for the SDR channels, and the
+targets t0 = meanHCb x 2^-24, t1 = meanHCr x 2^-24. Each fits a 24-bit
+significand, so its conversion to FP32 is exact.
+
+FP32 is IEEE 754 binary32 with these rules, the same in the RTL and in the
+reference model:
+
+* Every operation is an addition, subtraction, multiplication or division of
+  two operands, rounded once to nearest even. There are no fused operations.
+* A subnormal operand is read as a zero of its sign. A result whose magnitude
+  after rounding (with an unbounded exponent) is below 2^-126 is returned as a
+  zero of the result's sign. A result that overflows is an infinity.
+* An exact zero sum is +0, except that (-0) + (-0) is -0. a - b is
+  a + (-b).
+* Infinities follow IEEE 754. Every NaN result, whatever its cause or its
+  operands, is 0x7FC00000.
+
+The arithmetic never raises flags other than the pivot status below.
+
+Regression pass
+~~~~~~~~~~~~~~~
+
+The regression visits the occupied cells in lattice order. For each one it
+forms the features
+
+    f = [1, y, cb, cr, y*cb, y*cr, cb*cr, (y*cb)*cr]
+
+with every product an FP32 multiplication in the order written, and adds
+
+    A[i][j] = A[i][j] + f[i]*f[j]     for 0 <= i <= j <= 7 (36 sums)
+    B[k][i] = B[k][i] + f[i]*t[k]     for k in 0, 1 and 0 <= i <= 7 (16 sums)
+
+Each product is rounded, then added and rounded. All 52 sums start at +0 for
+the frame. Only the order of the additions into one sum matters, and that is
+lattice order.
+
+Solve
+~~~~~
+
+The sequencer copies the ridge term r (``RIDGE``) at its start and solves
+(A + rI) x = B[k] for both targets by an LDL^T factorization. M is A made
+symmetric, with M[i][i] = A[i][i] + r for every i. In order:
+
+::
+
+    for j = 0 .. 7:
+        for m = 0 .. j-1:  W[m] = L[j][m] * D[m]
+        d = M[j][j]
+        for m = 0 .. j-1:  d = d - W[m] * L[j][m]
+        D[j] = d                    (the pivot status is set unless d > 0)
+        for i = j+1 .. 7:
+            s = M[i][j]
+            for m = 0 .. j-1:  s = s - L[i][m] * W[m]
+            L[i][j] = s / d
+    for k = 0, 1:
+        for i = 0 .. 7:
+            z[i] = B[k][i]
+            for m = 0 .. i-1:  z[i] = z[i] - L[i][m] * z[m]
+        for i = 0 .. 7:  w[i] = z[i] / D[i]
+        for i = 7 .. 0:
+            x[i] = w[i]
+            for m = i+1 .. 7:  x[i] = x[i] - L[m][i] * x[m]
+        coefficient 8k + i = x[i]
+
+Here ``M[i][j]`` for i > j is ``A[j][i]``. A pivot that is zero, negative or
+NaN sets the sticky pivot status bit (``STATUS`` bit 1), and the solve goes on
+by the rules above, so the coefficients then hold infinities or 0x7FC00000.
+A solid-colour frame with a ridge term of 0 gives such a pivot.
+
+Padding
+~~~~~~~
+
+A cell is valid when it is occupied or filled. The padding unit runs three
+sweeps, along Y, then Cb, then Cr. A sweep takes each of the 64 lines along
+its axis. In a line, each cell that is not valid at the start of the sweep
+takes the HDR means of the nearest cell that was valid at the start of the
+sweep (the lower index on a tie) and is marked filled. A line with no valid
+cell is left as it is. After three sweeps every cell is valid, unless the
+frame had no occupied cell at all, which cannot happen because a frame holds
+at least two samples.
+
+Frames of more than 2^23 - 1 samples
+------------------------------------
+
+A frame counter of 24 bits counts the frame's samples. When a frame holds
+more than 2^23 - 1 samples the sticky overflow bit (``STATUS`` bit 0) is set,
+and the frame's coefficients and table are undefined. The block still
+completes the frame and returns 520 beats. The bench cannot run a frame of
+that length, so the status bit is checked by the full-size frame run outside
+the bench.
+
+Pipeline
+--------
+
+Ingest
+~~~~~~
+
+The ingest holds the input register and two stages beside the west pins:
+the bin comparisons, then the bank and row hash. ``sample_ready`` comes from a
+register. A skid buffer after the stages is deep enough to take every beat
+that is in the stages when the crossbar stops taking beats, so no beat is lost
+and none is taken twice. The ingest stops accepting beats in the cycle after
+it accepts the ``sample_last`` beat and accepts again only when frame control
+opens the next frame. At the first accepted beat of a frame, the working luma
+edges are loaded from the committed set, so the whole frame is binned by one
+set of edges.
+
+Crossbar
+~~~~~~~~
+
+The crossbar takes one beat a cycle. It merges two lanes that name the same
+cell into one update with a count of two, and it issues at most one update a
+slot to each bank. The update carries the row, the count increment (1 or 2)
+and the five channel increments, 68 bits, and reaches the bank through an
+issue register at the centre and a transport register at the bank.
+
+A bank's single port either reads or writes in a slot. An update issued in
+slot t reads its row at edge t, has its read data registered at t+1 and
+writes the new sums at t+2. The crossbar keeps, for each bank, the tags (row)
+of the updates issued in the last two slots. An empty slot leaves no tag.
+
+* A cell is in flight when its tag was issued one or two slots earlier. An
+  update of a cell in flight does not read the bank. It takes the sum from
+  the sum register written one slot earlier (distance 1) or from the copy of
+  it kept one more cycle (distance 2). Distance 1 takes priority.
+* A write due at slot t (from the update issued at t-2) is dropped when the
+  update issued at t-1 names the same cell, because that update writes a
+  newer sum at t+1.
+* A lane that needs a read in a slot where its bank has a write due is held.
+  So is the second lane of a beat whose two lanes name different cells of
+  one bank. A held lane gets a free read slot within two cycles.
+
+The forwarding loop (sum register, three-way select, adder, sum register) is
+one cycle by construction and cannot be pipelined. No bank ever sees a read
+and a write in one cycle.
+
+Without conflicts a sample reaches its cell's sum seven cycles after it is
+accepted: input register, bin stage, hash stage, issue register, transport
+register, read data register, sum register. A held lane adds at most two
+cycles, nine in all, within the limit of ten.
+
+The frame's last lane issues in some slot t. The drain ends at t+3, when the
+last write has reached its bank, and the tags are cleared then.
+
+End of frame
+~~~~~~~~~~~~
+
+Frame control runs the end-of-frame phases in a fixed schedule that depends
+on neither the data nor the number of samples:
+
+=========  ===================================================  =======================
+phase      work                                                 cycles (P = 7)
+=========  ===================================================  =======================
+drain      last update written                                  3
+mean       512 cells, 5 dividers, means written back            512 x 28 = 14,336
+regress    512 cells, ceil(52/P) cycles a cell                  512 x 8 = 4,096
+solve      ridge, factorization, two substitutions              about 3,000
+pad        3 sweeps x 64 lines                                  about 1,200
+output     8 + 512 beats, rows cleared behind the read-out      520 with no back-pressure
+=========  ===================================================  =======================
+
+P is the parameter ``REGRESSION_PRODUCTS`` (4 to 14): the number of FP32
+multipliers and adders of the regression. The figures in the last column are
+the plan's and are replaced by the bench's measured end-of-frame time.
+
+End-of-frame bank access
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+During the end of frame each bank has a narrow access path of its own,
+registered at the centre and at the bank. A command carries an operation, a
+row, a beat number and 64 bits of data:
+
+=========  ==================================================================
+operation  effect
+=========  ==================================================================
+READ       reads the row and returns beat k (64 bits)
+WRITE      stores 64 bits as beat k (0 to 2) of the bank's write buffer
+COMMIT     writes the write buffer to the row (bits 255:192 as zero)
+CLEAR      writes zero to the whole row
+=========  ==================================================================
+
+A read command in a unit's command register in cycle c returns its data to the
+unit in cycle c+5 with a valid flag. Only one unit drives a bank's access
+path in any phase.
+
+Memories
+--------
+
+The fakeram7_64x256 macro (33.25 x 46.8 um, pins on one long edge on M4) has
+one Liberty view (typical, 0.7 V, 25 C): 218 ps from clock to output and
+50 ps of setup and hold. Sign-off derates it by 10%. Every figure that rests
+on that view is an estimate. The platform ships no simulation model, so the
+project's own model (``fakeram7_64x256``) is written from the LEF and
+Liberty: at a rising edge with ``ce_in`` high, a write (``we_in`` high) stores
+``wd_in`` and leaves ``rd_out`` unchanged, and a read loads ``rd_out`` with
+the row. With ``ce_in`` low nothing changes.
+
+Clocks, resets and modes
+------------------------
+
+====================  ==========  ===============  ==================================
+clock                 port        period (func)    domain
+====================  ==========  ===============  ==================================
+core                  ``clk``     888.8 ps         everything but the cfg half of the
+                                                   register port's handshake
+configuration         ``cfg_clk`` 4.0 ns           register port handshake
+====================  ==========  ===============  ==================================
+
+In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The clocks
+are asynchronous to each other. The only crossing is the register port's
+request/acknowledge handshake: a request toggle and an acknowledge toggle,
+each through a two-stage synchronizer, with the request's fields and the read
+data held stable while they cross.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Both are active low and asynchronous at the pins. Each is synchronized into
+its own domain by a two-stage synchronizer and applied synchronously, because
+ASAP7 scan flip-flops have no asynchronous reset. Each is also synchronized
+into the other domain, where it resets that domain's half of the register
+port's handshake, so that either reset clears both halves.
+
+The synchronized core reset forces every functional clock gate open, so a
+flip-flop behind a gate that was closed is reset too.
+
+=========================  ====================================================
+reset                      effect
+=========================  ====================================================
+``rst_n``                  Core domain to its reset state: frame control,
+                           ingest, crossbar, bank pipelines, end-of-frame
+                           units, output, every register of the register
+                           file. Both halves of the handshake. A frame in
+                           progress is abandoned. The reference bus is not
+                           reset.
+``cfg_rst_n``              Both halves of the handshake only. The register
+                           file, the frame and the reference bus go on.
+=========================  ====================================================
+
+Each reset must be held low for at least 20 ns, five cycles of ``cfg_clk``
+and more than twenty of ``clk``. That covers its own two-stage synchronizer
+and the edge that applies it, the other domain's synchronizer, and one gated
+edge.
+
+After the core reset has been released, frame control writes zero to all 64
+rows of the eight banks (64 cycles), because the macros hold unknown data at
+power-up and partial sums after an abandoned frame. ``sample_ready`` stays low
+through the clear and until the first ``EDGE_COMMIT`` after the reset, so no
+frame is binned by edges that the host has not confirmed.
+
+During either reset and until both halves of the handshake are out of reset,
+``reg_ack`` is low and no register request is taken. A request that was
+pending when a reset arrived is not acknowledged. If the host keeps
+``reg_req`` high, the request is carried out after the reset, possibly for a
+second time. Every register write is idempotent, so a repeated write has the
+effect of one.
+
+During ``rst_n`` and after it, ``sample_ready`` and ``result_valid`` are low
+until the conditions above are met. The reference bus goes on passing beats
+through both resets.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ICGx1 behind the wrapper ``clock_gate``, whose test
+enable is ``scan_en``. The gates switch off the end-of-frame units during
+ingest, the ingest and crossbar during the end of frame, each bank pipeline
+when it has nothing in flight and no access, and each reference bus stage's
+data when its input is not valid.
+
+Reference bus
+~~~~~~~~~~~~~
+
+``ref_in_valid`` and ``ref_in_data`` pass through exactly two register stages
+on ``clk`` to ``ref_out_valid`` and ``ref_out_data``. The valid flip-flops run
+free and are never reset. The 288 data flip-flops of each stage load only
+when that stage's input valid is 1, so while ``ref_out_valid`` is 0,
+``ref_out_data`` holds the last valid beat (unknown before the first one).
+Stage 1 stands at the north edge and stage 2 at the south edge.
+
+Scan
+~~~~
+
+Scan is full mux-D with 16 chains: chains 0 to 14 hold the ``clk``
+flip-flops, balanced within 5%, and chain 15 holds the ``cfg_clk``
+flip-flops. Chains are stitched by location after global placement, invert
+through the QN output of SDFH, and never end on a synchronizer's first stage.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+
+Module boundaries
+-----------------
+
+===================  ==============================================================
+module               contents
+===================  ==============================================================
+pamlico_cmp          top: instances, clock gates, reset synchronizers
+ingest               input register, skid buffer, bin and hash stages, edge copy
+crossbar             lane merge, per-bank tags, issue registers, hold logic
+bank_update          one bank: transport register, read-modify-write with
+                     forwarding, end-of-frame access, ``bank_ram``
+bank_ram             wrapper of fakeram7_64x256
+mean_unit            five dividers, mean layout write-back
+regression_unit      features and the 52 FP32 sums
+solve_sequencer      FP32 adder, multiplier and divider over a register file
+fp32_add, fp32_mul,  FP32 operators
+fp32_div
+padding_unit         three axis sweeps
+output_unit          coefficient and table beats, row clear
+frame_control        phase schedule, clear after reset, access path select
+register_file        registers in the core domain, core half of the handshake
+register_port        configuration-domain half of the handshake
+reference_bus        two stages with gated data
+clock_gate           ICG wrapper
+sync_cell            two-stage synchronizer wrapper
+===================  ==============================================================
