@@ -1,0 +1,1481 @@
+`timescale 1ns/1ps
+
+module pamlico_cmp_tb;
+
+  // case file limits
+  localparam int MAX_FRAMES = 16;
+  localparam int MAX_BEATS = 1 << 17;
+  localparam int FRAME_RESULTS = 520;
+  localparam int MAX_RESULTS = FRAME_RESULTS * MAX_FRAMES;
+
+  // bench limits
+  localparam int MAX_ERRORS = 10;
+  localparam int REGISTER_TIMEOUT = 250;
+  localparam int PROGRESS_TIMEOUT = 80000;
+  localparam int CYCLE_LIMIT = 1500000;
+
+  // reset rules
+  localparam real RESET_MIN_NS = 20.0;
+  localparam int RESET_EDGES = 3;
+  localparam int CLEAR_CYCLES = 64;
+
+  // register map
+  localparam logic [5:0] ADDRESS_ID = 6'h00;
+  localparam logic [5:0] ADDRESS_PARAMS = 6'h01;
+  localparam logic [5:0] ADDRESS_EDGES_A = 6'h02;
+  localparam logic [5:0] ADDRESS_EDGES_B = 6'h03;
+  localparam logic [5:0] ADDRESS_EDGES_C = 6'h04;
+  localparam logic [5:0] ADDRESS_EDGE_COMMIT = 6'h05;
+  localparam logic [5:0] ADDRESS_RIDGE = 6'h06;
+  localparam logic [5:0] ADDRESS_STATUS = 6'h07;
+  localparam logic [5:0] ADDRESS_FRAME_COUNT = 6'h08;
+  localparam logic [31:0] ID_VALUE = 32'h434D5001;
+  localparam logic [31:0] PARAMS_VALUE = 32'd7;
+  localparam logic [31:0] EDGES_A_RESET = {2'b0, 10'd384, 10'd256, 10'd128};
+  localparam logic [31:0] EDGES_B_RESET = {2'b0, 10'd768, 10'd640, 10'd512};
+  localparam logic [31:0] EDGES_C_RESET = {22'b0, 10'd896};
+
+  // status bits
+  localparam int STATUS_PIVOT = 1;
+  localparam int STATUS_EDGES_READY = 2;
+  localparam int STATUS_END_OF_FRAME = 3;
+  localparam int STATUS_INGEST_OPEN = 4;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic sample_valid = 1'b0;
+  logic sample_ready;
+  logic sample_last = 1'b0;
+  logic [107:0] sample_data = '0;
+  logic result_valid;
+  logic result_ready = 1'b0;
+  logic result_last;
+  logic [63:0] result_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [5:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic ref_in_valid = 1'b0;
+  logic [287:0] ref_in_data = '0;
+  logic ref_out_valid;
+  logic [287:0] ref_out_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  pamlico_cmp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .sample_valid(sample_valid),
+    .sample_ready(sample_ready),
+    .sample_last(sample_last),
+    .sample_data(sample_data),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_last(result_last),
+    .result_data(result_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .ref_in_valid(ref_in_valid),
+    .ref_in_data(ref_in_data),
+    .ref_out_valid(ref_out_valid),
+    .ref_out_data(ref_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.8888;
+  real cfg_period_ns = 4.0;
+  real cfg_phase_ns = 1.337;
+  int errors = 0;
+
+  // clocks
+  realtime clock_fall_time = 0.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clock_fall_time = $realtime;
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(cfg_phase_ns);
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_period_ns / 2.0);
+      cfg_clk = 1'b0;
+      #(cfg_period_ns / 2.0);
+    end
+  end
+
+  // reporting
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %0.3f ns (clk cycle %0d): %s", test_name, $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %0.3f ns (clk cycle %0d): %s", test_name, $realtime, cycle, message);
+    $finish;
+  endfunction
+
+  // case files
+  logic [31:0] count_words [0:1];
+  logic [31:0] frame_words [0:9*MAX_FRAMES-1];
+  logic [111:0] sample_words [0:MAX_BEATS-1];
+  logic [67:0] expected_words [0:MAX_RESULTS-1];
+  logic [7:0] status_words [0:MAX_FRAMES-1];
+  string case_name = "";
+  int case_frames = 0;
+  int case_beats = 0;
+  int frame_beats [MAX_FRAMES];
+  int frame_offset [MAX_FRAMES];
+  logic [9:0] frame_edges [MAX_FRAMES][7];
+  logic [31:0] frame_ridge [MAX_FRAMES];
+
+  // per-frame progress, set by the clk monitor
+  bit first_beat_seen [MAX_FRAMES];
+  bit last_beat_seen [MAX_FRAMES];
+  bit first_result_seen [MAX_FRAMES];
+  bit frame_done [MAX_FRAMES];
+  int first_accept_cycle [MAX_FRAMES];
+  int last_accept_cycle [MAX_FRAMES];
+  int first_result_cycle [MAX_FRAMES];
+  int last_result_cycle [MAX_FRAMES];
+  int frame_stalls [MAX_FRAMES];
+
+  task automatic load_case(input string name);
+    string folder;
+    int total;
+    int last_index;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    count_words[0] = '1;
+    count_words[1] = '1;
+    $readmemh({folder, "count.hex"}, count_words);
+    case_frames = int'(count_words[0]);
+    case_beats = int'(count_words[1]);
+    if (count_words[0] == '1 || count_words[1] == '1 || case_frames < 1 || case_frames > MAX_FRAMES
+        || case_beats < 1 || case_beats > MAX_BEATS)
+      fatal($sformatf("case %s: count.hex missing or out of range (%h %h)", name, count_words[0], count_words[1]));
+
+    frame_words[9 * case_frames - 1] = '1;
+    sample_words[case_beats - 1] = '1;
+    expected_words[FRAME_RESULTS * case_frames - 1] = '1;
+    status_words[case_frames - 1] = '1;
+    $readmemh({folder, "frames.hex"}, frame_words);
+    $readmemh({folder, "samples.hex"}, sample_words);
+    $readmemh({folder, "expected.hex"}, expected_words);
+    $readmemh({folder, "status.hex"}, status_words);
+    if (frame_words[9 * case_frames - 1] == '1 || sample_words[case_beats - 1][111:109] != 0
+        || expected_words[FRAME_RESULTS * case_frames - 1][67:65] != 0 || status_words[case_frames - 1][7:2] != 0)
+      fatal($sformatf("case %s: a case file is missing or shorter than count.hex says", name));
+
+    total = 0;
+    for (int f = 0; f < case_frames; f++) begin
+      frame_beats[f] = int'(frame_words[9 * f]);
+      frame_offset[f] = total;
+      for (int e = 0; e < 7; e++)
+        frame_edges[f][e] = frame_words[9 * f + 1 + e][9:0];
+      frame_ridge[f] = frame_words[9 * f + 8];
+      if (frame_beats[f] < 1)
+        fatal($sformatf("case %s frame %0d: no beats", name, f));
+      total += frame_beats[f];
+    end
+    if (total != case_beats)
+      fatal($sformatf("case %s: frames.hex holds %0d beats, count.hex %0d", name, total, case_beats));
+
+    for (int f = 0; f < case_frames; f++) begin
+      last_index = frame_offset[f] + frame_beats[f] - 1;
+      for (int i = frame_offset[f]; i <= last_index; i++)
+        if (sample_words[i][108] != (i == last_index))
+          fatal($sformatf("case %s frame %0d: sample_last of beat %0d does not match the beat count", name, f, i - frame_offset[f]));
+    end
+    for (int k = 0; k < FRAME_RESULTS * case_frames; k++)
+      if (expected_words[k][64] != (k % FRAME_RESULTS == FRAME_RESULTS - 1))
+        fatal($sformatf("case %s: result_last of expected beat %0d is wrong", name, k));
+
+    clear_frame_progress();
+    $display("case %s: %0d frames, %0d beats", name, case_frames, case_beats);
+  endtask
+
+  function automatic void clear_frame_progress();
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      first_beat_seen[f] = 1'b0;
+      last_beat_seen[f] = 1'b0;
+      first_result_seen[f] = 1'b0;
+      frame_done[f] = 1'b0;
+      first_accept_cycle[f] = 0;
+      last_accept_cycle[f] = 0;
+      first_result_cycle[f] = 0;
+      last_result_cycle[f] = 0;
+      frame_stalls[f] = 0;
+    end
+  endfunction
+
+  // reset tracking, counted in edges of each clock
+  int core_reset_edges = 0;
+  int release_edges = 0;
+  int cfg_reset_edges = 0;
+  int reset_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edges < 1000000)
+        core_reset_edges = core_reset_edges + 1;
+      release_edges = 0;
+    end else begin
+      core_reset_edges = 0;
+      if (release_edges < 1000000)
+        release_edges = release_edges + 1;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!rst_n || !cfg_rst_n) begin
+      if (cfg_reset_edges < 1000000)
+        cfg_reset_edges = cfg_reset_edges + 1;
+    end else begin
+      cfg_reset_edges = 0;
+    end
+  end
+
+  // register shadow: RW registers by address, edges_ready at the commit address
+  logic [31:0] shadow_value [64];
+  logic [31:0] shadow_alternative [64];
+  bit shadow_loose [64];
+  bit commit_requested = 1'b0;
+
+  function automatic logic [31:0] register_mask(input logic [5:0] address);
+    case (address)
+      ADDRESS_EDGES_A: return 32'h3FFF_FFFF;
+      ADDRESS_EDGES_B: return 32'h3FFF_FFFF;
+      ADDRESS_EDGES_C: return 32'h0000_03FF;
+      ADDRESS_RIDGE: return 32'hFFFF_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int a = 0; a < 64; a++) begin
+      shadow_value[a] = 32'h0;
+      shadow_alternative[a] = 32'h0;
+      shadow_loose[a] = 1'b0;
+    end
+    shadow_value[ADDRESS_EDGES_A] = EDGES_A_RESET;
+    shadow_value[ADDRESS_EDGES_B] = EDGES_B_RESET;
+    shadow_value[ADDRESS_EDGES_C] = EDGES_C_RESET;
+  endfunction
+
+  function automatic void shadow_write(input logic [5:0] address, input logic [31:0] data);
+    if (address == ADDRESS_EDGE_COMMIT) begin
+      shadow_value[address] = 32'h1;
+      shadow_loose[address] = 1'b0;
+    end else if (register_mask(address) != 0) begin
+      shadow_value[address] = data & register_mask(address);
+      shadow_loose[address] = 1'b0;
+    end
+  endfunction
+
+  // the interrupted write may or may not have landed
+  function automatic void shadow_either(input logic [5:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    value = (address == ADDRESS_EDGE_COMMIT) ? 32'h1 : (data & register_mask(address));
+    if (shadow_loose[address] || value != shadow_value[address]) begin
+      shadow_alternative[address] = value;
+      shadow_loose[address] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit shadow_matches(input logic [5:0] address, input logic [31:0] value);
+    if (value == shadow_value[address])
+      return 1'b1;
+    if (shadow_loose[address] && value == shadow_alternative[address])
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // settles a loose entry to what was read
+  function automatic void shadow_settle(input logic [5:0] address, input logic [31:0] value);
+    shadow_value[address] = value;
+    shadow_loose[address] = 1'b0;
+  endfunction
+
+  // scoreboard of result beats: one entry per frame whose last beat was taken, -1 for unchecked frames
+  int result_queue [$];
+  int result_beat = 0;
+  int result_head_frame = -1;
+  int frames_since_reset = 0;
+
+  // clk monitor state
+  int cycle = 0;
+  int progress_cycle = 0;
+  bit core_armed = 1'b0;
+  bit cfg_armed = 1'b0;
+  bit sample_accepted = 1'b0;
+  bit result_accepted = 1'b0;
+  bit stream_active = 1'b0;
+  bit check_ready_hold = 1'b0;
+  int offer_frame = -1;
+  int offer_index = 0;
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  bit previous_last = 1'b0;
+  logic [63:0] previous_data = '0;
+  bit previous_in_reset = 1'b0;
+  bit result_unexpected_reported = 1'b0;
+
+  // reference bus model
+  bit reference_valid_pipe [2];
+  logic [287:0] reference_data_pipe [2];
+  logic [287:0] reference_last = '0;
+  bit reference_last_known = 1'b0;
+  int reference_steps = 0;
+  int reference_beats = 0;
+
+  always begin
+    @(negedge clk);
+    #(period_ns / 4.0);
+    clock_step();
+  end
+
+  function automatic void clock_step();
+    bit in_reset;
+    int f;
+    logic [67:0] expected;
+    logic [67:0] got;
+
+    cycle++;
+    in_reset = !rst_n && core_reset_edges >= RESET_EDGES;
+    if (!rst_n)
+      commit_requested = 1'b0;
+
+    // reference bus: two stages, data held while invalid; scan shift moves every stage
+    if (scan_en) begin
+      reference_steps = 0;
+      reference_last_known = 1'b0;
+    end
+    if (reference_steps >= 2) begin
+      if (ref_out_valid !== reference_valid_pipe[1])
+        fail($sformatf("ref_out_valid is %b, ref_in_valid two cycles earlier was %b", ref_out_valid, reference_valid_pipe[1]));
+      if (reference_valid_pipe[1]) begin
+        if (ref_out_data !== reference_data_pipe[1])
+          fail($sformatf("ref_out_data %h differs from the beat sent two cycles earlier %h", ref_out_data, reference_data_pipe[1]));
+        reference_last = reference_data_pipe[1];
+        reference_last_known = 1'b1;
+        reference_beats++;
+      end else if (reference_last_known && ref_out_data !== reference_last) begin
+        fail($sformatf("ref_out_data %h did not hold the last valid beat %h", ref_out_data, reference_last));
+      end
+    end
+    reference_valid_pipe[1] = reference_valid_pipe[0];
+    reference_data_pipe[1] = reference_data_pipe[0];
+    reference_valid_pipe[0] = ref_in_valid;
+    reference_data_pipe[0] = ref_in_data;
+    reference_steps++;
+
+    // ports under rst_n
+    if (in_reset) begin
+      if (sample_ready)
+        fail("sample_ready high during rst_n");
+      if (result_valid)
+        fail("result_valid high during rst_n");
+      if (!previous_in_reset)
+        reset_count++;
+      result_queue.delete();
+      result_beat = 0;
+      stream_active = 1'b0;
+      frames_since_reset = 0;
+      core_armed = 1'b1;
+      shadow_reset();
+    end
+    previous_in_reset = in_reset;
+
+    sample_accepted = sample_valid && sample_ready;
+    result_accepted = result_valid && result_ready;
+
+    if (core_armed && rst_n) begin
+      if (sample_ready && release_edges <= CLEAR_CYCLES)
+        fail($sformatf("sample_ready high %0d cycles after rst_n, before the bank clear", release_edges));
+      if (sample_ready && !commit_requested)
+        fail("sample_ready high with no EDGE_COMMIT since rst_n");
+    end
+
+    // sample port
+    if (check_ready_hold && stream_active && !sample_ready)
+      fail($sformatf("sample_ready fell while frame %0d streams (beat %0d offered)", offer_frame, offer_index));
+    if (stream_active && sample_valid && !sample_ready && offer_frame >= 0)
+      frame_stalls[offer_frame]++;
+    if (sample_accepted) begin
+      progress_cycle = cycle;
+      if (offer_frame >= 0) begin
+        if (offer_index == 0) begin
+          first_beat_seen[offer_frame] = 1'b1;
+          first_accept_cycle[offer_frame] = cycle;
+          stream_active = 1'b1;
+        end
+        if (sample_last) begin
+          last_beat_seen[offer_frame] = 1'b1;
+          last_accept_cycle[offer_frame] = cycle;
+          stream_active = 1'b0;
+        end
+      end
+      if (sample_last)
+        result_queue.push_back(offer_frame);
+    end
+
+    // result port
+    if (core_armed && !in_reset) begin
+      if (rst_n && core_reset_edges == 0 && previous_valid && !previous_ready) begin
+        if (!result_valid)
+          fail($sformatf("result_valid dropped before the beat was taken (beat %0d)", result_beat));
+        else if (result_data !== previous_data || result_last !== previous_last)
+          fail($sformatf("result beat %0d changed while stalled: %h -> %h", result_beat, previous_data, result_data));
+      end
+      if (result_valid && result_queue.size() == 0) begin
+        if (!result_unexpected_reported)
+          fail("result_valid high with no frame pending");
+        result_unexpected_reported = 1'b1;
+      end else if (result_accepted) begin
+        progress_cycle = cycle;
+        f = result_queue[0];
+        got = {3'b0, result_last, result_data};
+        if (f >= 0) begin
+          expected = expected_words[FRAME_RESULTS * f + result_beat];
+          if (got !== expected)
+            fail($sformatf("case %s frame %0d result beat %0d: expected last %b data %h, got last %b data %h",
+                           case_name, f, result_beat, expected[64], expected[63:0], result_last, result_data));
+          if (result_beat == 0) begin
+            first_result_seen[f] = 1'b1;
+            first_result_cycle[f] = cycle;
+          end
+        end else if (result_last !== (result_beat == FRAME_RESULTS - 1)) begin
+          fail($sformatf("result_last is %b on beat %0d", result_last, result_beat));
+        end
+        result_beat++;
+        if (result_beat == FRAME_RESULTS) begin
+          result_beat = 0;
+          void'(result_queue.pop_front());
+          frames_since_reset++;
+          if (f >= 0) begin
+            frame_done[f] = 1'b1;
+            last_result_cycle[f] = cycle;
+          end
+        end
+      end
+    end
+    result_head_frame = result_queue.size() > 0 ? result_queue[0] : -1;
+    previous_valid = result_valid;
+    previous_ready = result_ready;
+    previous_data = result_data;
+    previous_last = result_last;
+
+    // watchdogs
+    if (cycle - progress_cycle > PROGRESS_TIMEOUT)
+      fatal($sformatf("no transfer on any port for %0d cycles", PROGRESS_TIMEOUT));
+    if (cycle > CYCLE_LIMIT)
+      fatal("cycle limit of the run reached");
+  endfunction
+
+  // cfg_clk monitor
+  bit config_ack_seen = 1'b0;
+  logic [31:0] config_ack_data = '0;
+
+  always begin
+    @(negedge cfg_clk);
+    #(cfg_period_ns / 4.0);
+    config_step();
+  end
+
+  function automatic void config_step();
+    if (!rst_n)
+      commit_requested = 1'b0;
+    else if (reg_req && reg_write && reg_addr == ADDRESS_EDGE_COMMIT)
+      commit_requested = 1'b1;
+    if (cfg_reset_edges >= RESET_EDGES)
+      cfg_armed = 1'b1;
+    config_ack_seen = reg_ack && reg_req;
+    config_ack_data = reg_rdata;
+    if (reg_ack && reg_req)
+      progress_cycle = cycle;
+    if (cfg_armed) begin
+      if (reg_ack && !reg_req)
+        fail("reg_ack high while reg_req is low");
+      if (!reg_ack && reg_rdata != 0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (reg_ack && cfg_reset_edges >= RESET_EDGES)
+        fail("reg_ack high during a reset");
+    end
+  endfunction
+
+  // sample port driver: 0 idle, 1 driven by a task, 2 random traffic
+  int sample_mode = 0;
+  int sample_gap_pct = 0;
+
+  function automatic logic [107:0] random_sample();
+    logic [107:0] value;
+    for (int i = 0; i < 4; i++)
+      value[32 * i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  always begin
+    @(negedge clk);
+    if (sample_mode == 0) begin
+      sample_valid = 1'b0;
+      sample_last = 1'($urandom);
+      sample_data = random_sample();
+      offer_frame = -1;
+    end else if (sample_mode == 2) begin
+      sample_valid = $urandom_range(0, 99) < 70;
+      sample_last = $urandom_range(0, 99) < 2;
+      sample_data = random_sample();
+      offer_frame = -1;
+    end
+  end
+
+  // clk inputs change only at a falling clk edge, so that the monitor sees every transfer
+  task automatic align_to_clock();
+    if ($realtime != clock_fall_time)
+      @(negedge clk);
+  endtask
+
+  task automatic offer_beat(input int f, input int i);
+    align_to_clock();
+    offer_frame = f;
+    offer_index = i;
+    {sample_last, sample_data} = sample_words[frame_offset[f] + i][108:0];
+    sample_valid = 1'b1;
+  endtask
+
+  // streams beats [start, stop) of frame f; the first one follows the previous frame's last without a gap if asked
+  task automatic stream_beats(input int f, input int start, input int stop, input bit first_without_gap);
+    sample_mode = 1;
+    for (int i = start; i < stop; i++) begin
+      if (!(i == start && first_without_gap)) begin
+        align_to_clock();
+        while ($urandom_range(0, 99) < sample_gap_pct) begin
+          sample_valid = 1'b0;
+          sample_data = random_sample();
+          @(negedge clk);
+        end
+      end
+      offer_beat(f, i);
+      do
+        @(negedge clk);
+      while (!sample_accepted);
+    end
+  endtask
+
+  task automatic stop_stream();
+    align_to_clock();
+    sample_valid = 1'b0;
+    offer_frame = -1;
+    sample_mode = 0;
+  endtask
+
+  // result port driver
+  int result_ready_pct = 100;
+  int result_ready_force = -1;
+
+  always begin
+    @(negedge clk);
+    if (result_ready_force >= 0)
+      result_ready = result_ready_force[0];
+    else
+      result_ready = $urandom_range(0, 99) < result_ready_pct;
+  end
+
+  // reference bus driver: 0 idle, 1 random, 2 driven by a task
+  int reference_mode = 1;
+  int reference_pct = 40;
+
+  function automatic logic [287:0] random_reference();
+    logic [287:0] value;
+    for (int i = 0; i < 9; i++)
+      value[32 * i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  always begin
+    @(negedge clk);
+    if (reference_mode == 0) begin
+      ref_in_valid = 1'b0;
+      ref_in_data = random_reference();
+    end else if (reference_mode == 1) begin
+      ref_in_valid = $urandom_range(0, 99) < reference_pct;
+      ref_in_data = random_reference();
+    end
+  end
+
+  // register port without protocol, only before the first reset
+  bit register_chaos = 1'b0;
+
+  always begin
+    @(negedge cfg_clk);
+    if (register_chaos) begin
+      reg_req = 1'($urandom);
+      reg_write = 1'($urandom);
+      reg_addr = 6'($urandom);
+      reg_wdata = $urandom;
+    end
+  end
+
+  // register transfers
+  bit register_busy = 1'b0;
+  int transfer_cycles = 0;
+
+  task automatic acquire_register_port();
+    while (register_busy)
+      @(negedge cfg_clk);
+    register_busy = 1'b1;
+  endtask
+
+  task automatic release_register_port();
+    reg_req = 1'b0;
+    reg_write = 1'($urandom);
+    reg_addr = 6'($urandom);
+    reg_wdata = $urandom;
+    register_busy = 1'b0;
+  endtask
+
+  // holds the current request until it is acknowledged
+  task automatic wait_register_ack(output logic [31:0] read_data);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > REGISTER_TIMEOUT)
+        fatal($sformatf("register %s of address %h not acknowledged in %0d cfg_clk cycles",
+                        reg_write ? "write" : "read", reg_addr, REGISTER_TIMEOUT));
+    end while (!config_ack_seen);
+    transfer_cycles = waited;
+    read_data = config_ack_data;
+  endtask
+
+  // a transfer that a core reset overtakes may have been carried out before or after it
+  bit transfer_interrupted = 1'b0;
+
+  task automatic register_transfer(input bit write, input logic [5:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    int resets_before;
+    acquire_register_port();
+    @(negedge cfg_clk);
+    resets_before = reset_count;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    wait_register_ack(read_data);
+    transfer_interrupted = reset_count != resets_before || !rst_n;
+    if (write && transfer_interrupted)
+      shadow_either(address, data);
+    else if (write)
+      shadow_write(address, data);
+    release_register_port();
+  endtask
+
+  task automatic register_write(input logic [5:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_transfer(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_read(input logic [5:0] address, output logic [31:0] data);
+    register_transfer(1'b0, address, 32'h0, data);
+  endtask
+
+  // compares a read with the register map; STATUS and FRAME_COUNT only when given
+  function automatic void check_register(input logic [5:0] address, input logic [31:0] value,
+                                         input int status_expected, input int count_expected, input string context_text);
+    if (transfer_interrupted && address >= ADDRESS_EDGES_A && address <= ADDRESS_FRAME_COUNT)
+      return;
+    case (address)
+      ADDRESS_ID:
+        if (value != ID_VALUE)
+          fail($sformatf("%s: ID reads %h", context_text, value));
+      ADDRESS_PARAMS:
+        if (value != PARAMS_VALUE)
+          fail($sformatf("%s: PARAMS reads %h, expected %h", context_text, value, PARAMS_VALUE));
+      ADDRESS_EDGES_A, ADDRESS_EDGES_B, ADDRESS_EDGES_C, ADDRESS_RIDGE:
+        if (!shadow_matches(address, value))
+          fail($sformatf("%s: register %h reads %h, expected %h%s", context_text, address, value, shadow_value[address],
+                         shadow_loose[address] ? $sformatf(" or %h", shadow_alternative[address]) : ""));
+        else
+          shadow_settle(address, value);
+      ADDRESS_EDGE_COMMIT:
+        if (value != 0)
+          fail($sformatf("%s: EDGE_COMMIT reads %h", context_text, value));
+      ADDRESS_STATUS: begin
+        if (value[31:5] != 0)
+          fail($sformatf("%s: STATUS reads %h, bits 31:5 must be zero", context_text, value));
+        if (!shadow_matches(ADDRESS_EDGE_COMMIT, {31'b0, value[STATUS_EDGES_READY]}))
+          fail($sformatf("%s: STATUS reads %h, edges_ready should be %0d", context_text, value, shadow_value[ADDRESS_EDGE_COMMIT]));
+        else
+          shadow_settle(ADDRESS_EDGE_COMMIT, {31'b0, value[STATUS_EDGES_READY]});
+        if (status_expected >= 0 && value[3:0] != 4'(status_expected))
+          fail($sformatf("%s: STATUS reads %h, expected bits 3:0 = %h", context_text, value, status_expected));
+      end
+      ADDRESS_FRAME_COUNT:
+        if (count_expected >= 0 && value != 32'(count_expected))
+          fail($sformatf("%s: FRAME_COUNT reads %0d, expected %0d", context_text, value, count_expected));
+      default:
+        if (value != 0)
+          fail($sformatf("%s: unmapped address %h reads %h", context_text, address, value));
+    endcase
+  endfunction
+
+  task automatic read_and_check(input logic [5:0] address, input int status_expected, input int count_expected,
+                                input string context_text);
+    logic [31:0] value;
+    register_read(address, value);
+    check_register(address, value, status_expected, count_expected, context_text);
+  endtask
+
+  task automatic check_all_registers(input int status_expected, input int count_expected, input string context_text);
+    logic [5:0] addresses [12] = '{6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07, 6'h08, 6'h09, 6'h22, 6'h3F};
+    foreach (addresses[i])
+      read_and_check(addresses[i], status_expected, count_expected, context_text);
+  endtask
+
+  // configuration helpers
+  function automatic logic [31:0] pack_edges(input logic [9:0] low, input logic [9:0] middle, input logic [9:0] high);
+    return {2'b0, high, middle, low};
+  endfunction
+
+  task automatic write_edges(input logic [9:0] edges [7]);
+    register_write(ADDRESS_EDGES_A, pack_edges(edges[0], edges[1], edges[2]));
+    register_write(ADDRESS_EDGES_B, pack_edges(edges[3], edges[4], edges[5]));
+    register_write(ADDRESS_EDGES_C, {22'b0, edges[6]});
+  endtask
+
+  task automatic commit_edges();
+    register_write(ADDRESS_EDGE_COMMIT, $urandom);
+  endtask
+
+  task automatic commit_frame_edges(input int f);
+    write_edges(frame_edges[f]);
+    commit_edges();
+  endtask
+
+  function automatic logic [31:0] random_ridge();
+    return {1'b0, 8'(8'd123 + 8'($urandom_range(0, 3))), 23'($urandom)};
+  endfunction
+
+  task automatic write_random_edges();
+    logic [9:0] edges [7];
+    for (int e = 0; e < 7; e++)
+      edges[e] = 10'($urandom);
+    write_edges(edges);
+  endtask
+
+  // resets
+  task automatic reset_pulse(input real delay_ns, input bit core, input bit configuration, input real length_ns);
+    #(delay_ns);
+    if (core)
+      rst_n = 1'b0;
+    if (configuration)
+      cfg_rst_n = 1'b0;
+    #(length_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (configuration)
+      cfg_rst_n = 1'b1;
+  endtask
+
+  // time from now until just after the first cfg_clk rising edge at or after now + span
+  function automatic real after_config_edge(input real span_ns);
+    real target;
+    real edge_time;
+    target = $realtime + span_ns;
+    edge_time = cfg_phase_ns + cfg_period_ns * $ceil((target - cfg_phase_ns) / cfg_period_ns);
+    return edge_time + 0.1 - $realtime;
+  endfunction
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(30.0);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    check_all_registers(0, 0, "after power-up");
+  endtask
+
+  // frame sequencing options
+  bit back_to_back = 1'b0;
+  bit edge_games = 1'b0;
+  bit ridge_games = 1'b0;
+  bit poll_status = 1'b0;
+  bit solve_ridge_write = 1'b0;
+  bit idle_status = 1'b0;
+  int pivot_offset = 0;
+  int frame_go = 0;
+
+  task automatic stream_frames(input int first, input int count);
+    for (int f = first; f < count; f++) begin
+      if (!back_to_back || f == first)
+        while (frame_go <= f)
+          @(negedge clk);
+      stream_beats(f, 0, frame_beats[f], back_to_back && f > first);
+      if (!(back_to_back && f + 1 < count))
+        stop_stream();
+    end
+  endtask
+
+  task automatic check_frame_status(input int f);
+    logic [31:0] value;
+    register_read(ADDRESS_STATUS, value);
+    if (value[1:0] != status_words[f][1:0])
+      fail($sformatf("case %s frame %0d: STATUS[1:0] is %b, expected %b", case_name, f, value[1:0], status_words[f][1:0]));
+    if (!value[STATUS_EDGES_READY])
+      fail($sformatf("case %s frame %0d: STATUS edges_ready is 0", case_name, f));
+    register_write(ADDRESS_STATUS, 32'h3 | ($urandom & 32'hFFFF_FFE0));
+    register_read(ADDRESS_STATUS, value);
+    if (value[1:0] != 0)
+      fail($sformatf("case %s frame %0d: STATUS[1:0] is %b after writing ones to clear", case_name, f, value[1:0]));
+  endtask
+
+  task automatic poll_end_of_frame(input int f);
+    logic [31:0] value;
+    int start;
+    while (!first_result_seen[f]) begin
+      start = cycle;
+      register_read(ADDRESS_STATUS, value);
+      if (first_result_seen[f])
+        break;
+      if (start > last_accept_cycle[f] + 30) begin
+        if (!value[STATUS_END_OF_FRAME])
+          fail($sformatf("STATUS %h: end of frame bit low %0d cycles after the last beat", value, start - last_accept_cycle[f]));
+        if (value[STATUS_INGEST_OPEN])
+          fail($sformatf("STATUS %h: ingest open during the end of frame", value));
+      end
+      if (value[STATUS_PIVOT] && pivot_offset == 0) begin
+        pivot_offset = cycle - last_accept_cycle[f];
+        $display("pivot status seen %0d cycles after the last beat", pivot_offset);
+      end
+      repeat (50)
+        @(negedge clk);
+    end
+  endtask
+
+  task automatic control_frames(input int first, input int count, input bit configured);
+    logic [31:0] value;
+    bit poll_now;
+    bit solve_write_now;
+    for (int f = first; f < count; f++) begin
+      poll_now = poll_status && pivot_offset == 0;
+      solve_write_now = solve_ridge_write && pivot_offset > 0;
+      if (f == first && !configured) begin
+        commit_frame_edges(f);
+        register_write(ADDRESS_RIDGE, ridge_games ? random_ridge() : frame_ridge[f]);
+        register_write(ADDRESS_STATUS, 32'h3);
+      end
+      frame_go = f + 1;
+
+      // ingest
+      while (!first_beat_seen[f])
+        @(negedge clk);
+      if (edge_games) begin
+        write_random_edges();
+        commit_edges();
+      end
+      if (ridge_games)
+        register_write(ADDRESS_RIDGE, frame_ridge[f]);
+      while (!last_beat_seen[f])
+        @(negedge clk);
+
+      // end of frame
+      if (f + 1 < count) begin
+        commit_frame_edges(f + 1);
+        if (edge_games) begin
+          write_random_edges();
+          read_and_check(ADDRESS_EDGES_A, -1, -1, "staging edges");
+          read_and_check(ADDRESS_EDGES_B, -1, -1, "staging edges");
+          read_and_check(ADDRESS_EDGES_C, -1, -1, "staging edges");
+        end
+      end
+      if (poll_now)
+        poll_end_of_frame(f);
+      if (solve_write_now) begin
+        while (cycle < last_accept_cycle[f] + pivot_offset + 40)
+          @(negedge clk);
+        if (first_result_seen[f])
+          $display("note: frame %0d left the solve before the ridge write meant for it", f);
+        else
+          register_write(ADDRESS_RIDGE, random_ridge());
+      end
+      while (!first_result_seen[f])
+        @(negedge clk);
+      check_frame_status(f);
+      if (f + 1 < count)
+        register_write(ADDRESS_RIDGE, ridge_games ? random_ridge() : frame_ridge[f + 1]);
+      while (!frame_done[f])
+        @(negedge clk);
+      read_and_check(ADDRESS_FRAME_COUNT, -1, frames_since_reset, $sformatf("after frame %0d", f));
+      $display("case %s frame %0d: %0d beats, first beat at cycle %0d, last beat %0d, first result %0d, last result %0d, %0d stall cycles",
+               case_name, f, frame_beats[f], first_accept_cycle[f], last_accept_cycle[f], first_result_cycle[f],
+               last_result_cycle[f], frame_stalls[f]);
+
+      // idle between frames
+      if (!back_to_back && f + 1 < count) begin
+        repeat ($urandom_range(0, 40))
+          @(negedge clk);
+        if (idle_status) begin
+          while (!sample_ready)
+            @(negedge clk);
+          register_read(ADDRESS_STATUS, value);
+          if (value[4:0] != 5'b10100)
+            fail($sformatf("STATUS %h between frames: expected ingest open, edges ready, no end of frame, flags clear", value));
+        end
+      end
+    end
+  endtask
+
+  task automatic play_frames(input int first, input int count, input bit configured);
+    frame_go = first;
+    fork
+      stream_frames(first, count);
+      control_frames(first, count, configured);
+    join
+  endtask
+
+  task automatic play_case(input string name);
+    load_case(name);
+    play_frames(0, case_frames, 1'b0);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    power_up();
+    check_ready_hold = 1'b1;
+    play_case("workload");
+    check_ready_hold = 1'b0;
+    $display("FIGURE frame_cycles %0d", last_result_cycle[0] - first_accept_cycle[0] + 1);
+    $display("FIGURE frame_samples %0d", 2 * frame_beats[0]);
+    $display("FIGURE end_of_frame_cycles %0d", last_result_cycle[0] - last_accept_cycle[0]);
+  endtask
+
+  // read-only registers while frames run
+  bit background_reads = 1'b0;
+
+  task automatic read_in_background();
+    logic [5:0] address;
+    logic [31:0] value;
+    while (background_reads) begin
+      case ($urandom_range(0, 3))
+        0: address = ADDRESS_ID;
+        1: address = ADDRESS_PARAMS;
+        2: address = ADDRESS_EDGE_COMMIT;
+        default: address = 6'($urandom_range(9, 63));
+      endcase
+      register_read(address, value);
+      check_register(address, value, -1, -1, "read during frames");
+      repeat ($urandom_range(0, 60))
+        @(negedge cfg_clk);
+    end
+  endtask
+
+  task automatic run_random();
+    power_up();
+    sample_gap_pct = 30;
+    result_ready_pct = 60;
+    background_reads = 1'b1;
+    fork
+      read_in_background();
+      begin
+        play_case("random");
+        background_reads = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic run_directed();
+    power_up();
+    back_to_back = 1'b1;
+    play_case("directed");
+    play_case("letterbox");
+  endtask
+
+  task automatic run_one_cell();
+    power_up();
+    poll_status = 1'b1;
+    solve_ridge_write = 1'b1;
+    idle_status = 1'b1;
+    ridge_games = 1'b1;
+    play_case("one_cell");
+  endtask
+
+  task automatic run_grey();
+    int stalls;
+    power_up();
+    play_case("grey");
+    stalls = 0;
+    for (int f = 0; f < case_frames; f++)
+      stalls += frame_stalls[f];
+    $display("FIGURE grey_stall_cycles %0d", stalls);
+    $display("FIGURE grey_beats %0d", case_beats);
+  endtask
+
+  task automatic run_edges();
+    power_up();
+    edge_games = 1'b1;
+    ridge_games = 1'b1;
+    idle_status = 1'b1;
+    play_case("edges");
+  endtask
+
+  // reset during the output, then during ingest, then full frames
+  task automatic run_reset_core();
+    int half;
+    power_up();
+    load_case("reset");
+    result_ready_pct = 70;
+
+    // rst_n alone while result beats leave
+    commit_frame_edges(0);
+    register_write(ADDRESS_RIDGE, frame_ridge[0]);
+    stream_beats(0, 0, frame_beats[0], 1'b0);
+    stop_stream();
+    while (!(result_beat >= 100 && result_valid))
+      @(negedge clk);
+    result_ready_force = 0;
+    repeat (3)
+      @(negedge clk);
+    $display("rst_n alone at result beat %0d, result_valid %b, result_ready %b", result_beat, result_valid, result_ready);
+    reset_pulse(period_ns * 0.3, 1'b1, 1'b0, 25.0);
+    result_ready_force = 1;
+    repeat (100)
+      @(negedge clk);
+    result_ready_force = -1;
+    check_all_registers(0, 0, "after rst_n during the output");
+
+    // rst_n alone while beats stream, with every port busy when it ends
+    clear_frame_progress();
+    commit_frame_edges(0);
+    register_write(ADDRESS_RIDGE, frame_ridge[0]);
+    sample_gap_pct = 20;
+    half = frame_beats[0] / 2;
+    stream_beats(0, 0, half, 1'b0);
+    offer_beat(0, half);
+    $display("rst_n alone after %0d of %0d beats", half, frame_beats[0]);
+    fork
+      reset_pulse(period_ns * 0.37, 1'b1, 1'b0, after_config_edge(30.0) - period_ns * 0.37);
+    join_none
+    while (rst_n)
+      @(negedge clk);
+    while (core_reset_edges < RESET_EDGES)
+      @(negedge clk);
+    clear_frame_progress();
+    offer_beat(0, 0);
+    sample_gap_pct = 0;
+    while (!rst_n)
+      #(0.01);
+    register_write(ADDRESS_EDGES_A, pack_edges(frame_edges[0][0], frame_edges[0][1], frame_edges[0][2]));
+    check_all_registers(0, 0, "after rst_n during ingest");
+    fork
+      begin
+        do
+          @(negedge clk);
+        while (!sample_accepted);
+        stream_beats(0, 1, frame_beats[0], 1'b0);
+        if (case_frames > 1)
+          stream_frames(1, case_frames);
+        stop_stream();
+      end
+      begin
+        register_write(ADDRESS_EDGES_B, pack_edges(frame_edges[0][3], frame_edges[0][4], frame_edges[0][5]));
+        register_write(ADDRESS_EDGES_C, {22'b0, frame_edges[0][6]});
+        register_write(ADDRESS_RIDGE, frame_ridge[0]);
+        register_write(ADDRESS_STATUS, 32'h3);
+        commit_edges();
+        control_frames(0, case_frames, 1'b1);
+      end
+    join
+  endtask
+
+  // a register write with a reset pulse in one of its cycles
+  int experiments = 0;
+
+  task automatic write_under_reset(input bit core, input bit hold, input real offset_ns, input logic [5:0] address,
+                                   input logic [31:0] value);
+    logic [31:0] second;
+    logic [31:0] read_value;
+    bit completed;
+    bit applied;
+    bit commit;
+    real length;
+    commit = address == ADDRESS_EDGE_COMMIT;
+    second = value ^ $urandom;
+    completed = 1'b0;
+    applied = 1'b0;
+
+    acquire_register_port();
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = value;
+    length = after_config_edge(offset_ns + RESET_MIN_NS) - offset_ns;
+    fork
+      reset_pulse(offset_ns, core, !core, length);
+    join_none
+
+    // the host gives up the request once the reset has reached the port, unless it holds it
+    forever begin
+      @(negedge cfg_clk);
+      if (reg_req && config_ack_seen) begin
+        completed = 1'b1;
+        reg_req = 1'b0;
+        if (!core)
+          shadow_write(address, value);
+      end
+      if (cfg_reset_edges >= RESET_EDGES)
+        applied = 1'b1;
+      if (applied && !hold && !completed) begin
+        reg_req = 1'b0;
+        if (!core)
+          shadow_either(address, value);
+      end
+      if (applied && rst_n && cfg_rst_n)
+        break;
+    end
+
+    // first cfg_clk cycle after the reset
+    transfer_interrupted = 1'b0;
+    if (hold && !completed) begin
+      wait_register_ack(read_value);
+      shadow_write(address, value);
+    end else if (commit && core) begin
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = ADDRESS_STATUS;
+      wait_register_ack(read_value);
+      check_register(ADDRESS_STATUS, read_value, 0, -1, "STATUS read in the first cycle after rst_n");
+    end else begin
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = address;
+      reg_wdata = second;
+      wait_register_ack(read_value);
+      shadow_write(address, second);
+    end
+    release_register_port();
+
+    if (experiments % 6 == 5)
+      check_all_registers(core ? 0 : -1, core ? 0 : -1, $sformatf("after a %s reset at %0.1f ns into a write", core ? "rst_n" : "cfg_rst_n", offset_ns));
+    else begin
+      read_and_check(commit ? ADDRESS_STATUS : address, -1, -1,
+                     $sformatf("after a %s reset at %0.1f ns into a write of %h", core ? "rst_n" : "cfg_rst_n", offset_ns, address));
+    end
+    experiments++;
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] unused;
+    real span;
+    logic [5:0] targets [5] = '{ADDRESS_EDGES_A, ADDRESS_EDGES_B, ADDRESS_EDGES_C, ADDRESS_RIDGE, ADDRESS_EDGE_COMMIT};
+    power_up();
+    reference_pct = 50;
+
+    // length of one write, in ns from the request to the acknowledge
+    register_write(ADDRESS_RIDGE, 32'h3F80_0000);
+    span = (transfer_cycles + 2) * cfg_period_ns;
+    $display("register write takes %0d cfg_clk cycles; resets swept over %0.1f ns", transfer_cycles, span);
+    $display("FIGURE register_write_cycles %0d", transfer_cycles);
+
+    for (int core = 0; core < 2; core++)
+      for (int hold = 0; hold < 2; hold++)
+        for (int step = 0; step * 1.1 < span; step++)
+          write_under_reset(core[0], hold[0], step * 1.1, targets[experiments % 5], $urandom);
+    check_all_registers(-1, 0, "after the reset sweeps");
+    $display("%0d register writes with a reset", experiments);
+    unused = 0;
+  endtask
+
+  // random traffic on every port, then resets at their minimum length
+  bit register_traffic = 1'b0;
+
+  task automatic random_register_traffic();
+    logic [5:0] address;
+    logic [31:0] value;
+    while (register_traffic) begin
+      case ($urandom_range(0, 9))
+        0: address = ADDRESS_EDGE_COMMIT;
+        1: address = ADDRESS_STATUS;
+        2: address = ADDRESS_EDGES_A;
+        3: address = ADDRESS_EDGES_B;
+        4: address = ADDRESS_EDGES_C;
+        5: address = ADDRESS_RIDGE;
+        6: address = ADDRESS_ID;
+        default: address = 6'($urandom);
+      endcase
+      if ($urandom_range(0, 1) == 1 && address != ADDRESS_ID) begin
+        register_write(address, $urandom);
+      end else begin
+        register_read(address, value);
+        if (address != ADDRESS_STATUS && address != ADDRESS_FRAME_COUNT)
+          check_register(address, value, -1, -1, "random register traffic");
+      end
+      repeat ($urandom_range(0, 3))
+        @(negedge cfg_clk);
+    end
+  endtask
+
+  task automatic random_traffic(input int cycles);
+    register_traffic = 1'b1;
+    sample_mode = 2;
+    result_ready_pct = 50;
+    fork
+      random_register_traffic();
+      begin
+        repeat (cycles)
+          @(negedge clk);
+        register_traffic = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic run_reset_min();
+    reference_pct = 50;
+
+    // power-up state from random inputs, both resets high
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    register_chaos = 1'b1;
+    sample_mode = 2;
+    result_ready_pct = 50;
+    repeat (150) begin
+      @(negedge clk);
+      scan_en = 1'($urandom);
+      scan_in = 16'($urandom);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat ($urandom_range(5, 40))
+      @(negedge clk);
+
+    // both resets together
+    @(posedge cfg_clk);
+    #(0.1);
+    fork
+      reset_pulse(0.0, 1'b1, 1'b1, RESET_MIN_NS);
+    join_none
+    while (cfg_reset_edges < RESET_EDGES)
+      @(negedge cfg_clk);
+    register_chaos = 1'b0;
+    reg_req = 1'b0;
+    while (!rst_n)
+      #(0.01);
+    read_and_check(ADDRESS_ID, -1, -1, "read in the first cycle after both resets");
+    repeat (100)
+      @(negedge clk);
+    sample_mode = 0;
+    check_all_registers(0, 0, "after both resets from a random state");
+
+    // rst_n alone in random traffic
+    write_random_edges();
+    commit_edges();
+    random_traffic($urandom_range(200, 400));
+    sample_mode = 2;
+    register_traffic = 1'b1;
+    fork
+      random_register_traffic();
+      begin
+        repeat ($urandom_range(0, 30))
+          @(negedge clk);
+        @(posedge cfg_clk);
+        #(0.1);
+        reset_pulse(0.0, 1'b1, 1'b0, RESET_MIN_NS);
+        repeat (120)
+          @(negedge clk);
+        register_traffic = 1'b0;
+      end
+    join
+    sample_mode = 0;
+    check_all_registers(-1, -1, "after rst_n alone in random traffic");
+
+    // cfg_rst_n alone in random traffic, during a register transfer
+    write_random_edges();
+    commit_edges();
+    sample_mode = 2;
+    register_traffic = 1'b1;
+    fork
+      random_register_traffic();
+      begin
+        repeat ($urandom_range(100, 300))
+          @(negedge clk);
+        while (!reg_req)
+          @(negedge cfg_clk);
+        #($urandom_range(0, 30) * 0.37);
+        reset_pulse(0.0, 1'b0, 1'b1, RESET_MIN_NS);
+        repeat (120)
+          @(negedge clk);
+        register_traffic = 1'b0;
+      end
+    join
+    sample_mode = 0;
+    check_all_registers(-1, -1, "after cfg_rst_n alone in random traffic");
+
+    // both resets together in random traffic, then a full frame
+    load_case("reset");
+    write_random_edges();
+    commit_edges();
+    random_traffic($urandom_range(200, 400));
+    sample_mode = 2;
+    repeat ($urandom_range(0, 30))
+      @(negedge clk);
+    @(posedge cfg_clk);
+    #(0.1);
+    fork
+      reset_pulse(0.0, 1'b1, 1'b1, RESET_MIN_NS);
+    join_none
+    while (core_reset_edges < RESET_EDGES)
+      @(negedge clk);
+    sample_mode = 1;
+    offer_beat(0, 0);
+    result_ready_pct = 100;
+    while (!rst_n)
+      #(0.01);
+    register_write(ADDRESS_EDGES_A, pack_edges(frame_edges[0][0], frame_edges[0][1], frame_edges[0][2]));
+    check_all_registers(0, 0, "after both resets in random traffic");
+    clear_frame_progress();
+    fork
+      begin
+        do
+          @(negedge clk);
+        while (!sample_accepted);
+        stream_beats(0, 1, frame_beats[0], 1'b0);
+        stop_stream();
+      end
+      begin
+        register_write(ADDRESS_EDGES_B, pack_edges(frame_edges[0][3], frame_edges[0][4], frame_edges[0][5]));
+        register_write(ADDRESS_EDGES_C, {22'b0, frame_edges[0][6]});
+        register_write(ADDRESS_RIDGE, frame_ridge[0]);
+        commit_edges();
+        control_frames(0, 1, 1'b1);
+      end
+    join
+  endtask
+
+  // reference bus patterns
+  task automatic reference_beat(input bit valid);
+    @(negedge clk);
+    ref_in_valid = valid;
+    ref_in_data = random_reference();
+  endtask
+
+  task automatic run_ref_bus();
+    power_up();
+    reference_mode = 2;
+
+    // single pulses with growing gaps
+    for (int gap = 1; gap <= 6; gap++) begin
+      reference_beat(1'b1);
+      repeat (gap)
+        reference_beat(1'b0);
+    end
+
+    // back-to-back runs
+    for (int run = 2; run <= 8; run++) begin
+      repeat (run)
+        reference_beat(1'b1);
+      repeat (3)
+        reference_beat(1'b0);
+    end
+
+    // alternating, then a long idle
+    repeat (20) begin
+      reference_beat(1'b1);
+      reference_beat(1'b0);
+    end
+    repeat (30)
+      reference_beat(1'b0);
+
+    // resets alone and together in traffic
+    reference_mode = 1;
+    reference_pct = 45;
+    repeat (200)
+      @(negedge clk);
+    reset_pulse(0.29, 1'b1, 1'b0, RESET_MIN_NS);
+    repeat (100)
+      @(negedge clk);
+    reset_pulse(0.61, 1'b0, 1'b1, RESET_MIN_NS);
+    repeat (100)
+      @(negedge clk);
+    reset_pulse(0.13, 1'b1, 1'b1, 80.0);
+    repeat (200)
+      @(negedge clk);
+    reference_pct = 15;
+    repeat (300)
+      @(negedge clk);
+    reference_pct = 85;
+    repeat (300)
+      @(negedge clk);
+    $display("%0d reference beats checked", reference_beats);
+    check_all_registers(0, 0, "after the reference bus run");
+  endtask
+
+  // main
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    shadow_reset();
+    reference_valid_pipe[0] = 1'b0;
+    reference_valid_pipe[1] = 1'b0;
+    reference_data_pipe[0] = '0;
+    reference_data_pipe[1] = '0;
+    clear_frame_progress();
+    $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "directed": run_directed();
+      "one_cell": run_one_cell();
+      "grey": run_grey();
+      "edges": run_edges();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_min": run_reset_min();
+      "ref_bus": run_ref_bus();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20)
+      @(negedge clk);
+    if (result_queue.size() != 0 || result_beat != 0)
+      fail($sformatf("%0d frames still owe result beats at the end", result_queue.size()));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
