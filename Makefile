@@ -1,0 +1,56 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/pamlico_cmp/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/asap7/pamlico_cmp/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/pamlico_cmp/$(FLOW_VARIANT)
+
+# DFFHQx4 has no scan twin, and the kit's SDF* and ICG* stay usable for the scan swap and the clock gates
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQNx1*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: synth synth-report floorplan place timing-place image check-floorplan ci-checks early ci-place cts route gds clean-flow
+
+synth:
+	$(ORFS) synth
+
+synth-report: synth
+	yosys -q -p 'read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/*SS*.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib; read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top pamlico_cmp; tee -o $(REPORTS)/synth_hierarchy.txt stat -top pamlico_cmp $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib,-liberty $(lib))'
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+timing-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_place.tcl RUN_LOG_NAME_STEM=timing_place
+
+image: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place
+
+check-floorplan: place
+	openroad -no_init -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+
+# a constraint that matches nothing shows as an STA warning once the constraints are being read
+ci-checks: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CHECK_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CHECK_MODE=shift
+	@! sed -n '/^reading constraints/,/^constraints read/p' $(LOGS)/ci_checks_func.log $(LOGS)/ci_checks_shift.log | grep 'WARNING STA-'
+
+early: place
+	signoff run signoff/pamlico_cmp.toml --early $(RESULTS)/3_place.odb
+
+ci-place: place ci-checks check-floorplan early
+
+cts route gds:
+	@echo "$@: not written yet; the flow stops after detailed placement" >&2
+	@false
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/asap7/pamlico_cmp/$(FLOW_VARIANT) $(LOGS) $(REPORTS) \
+	  $(WORK_HOME)/objects/asap7/pamlico_cmp/$(FLOW_VARIANT)

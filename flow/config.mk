@@ -1,0 +1,54 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = pamlico_cmp
+export DESIGN_NICKNAME = pamlico_cmp
+
+# synthesis
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/pamlico_pkg.sv \
+  $(filter-out %/pamlico_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FUNCTIONAL_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# bank macro, typical view only
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# slow corner for setup, fast corner for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: 6162 sites by 948 rows from a corner on the 0.108 x 0.27 um grid; the row count keeps the top
+# core edge on the M4 track grid of the macro pins, so the north macros stand flush with it
+export DIE_AREA = 0 0 334.908 258.12
+export CORE_AREA = 1.08 1.08 333.828 257.04
+export REFERENCE_GAP_UM = 20
+export MACRO_HALO_UM = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# routing layers: signals on M1 to M7, M8 and M9 carry only power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+# port buffers and repair cells from the placement steps join the supplies
+global_connect
