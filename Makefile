@@ -54,3 +54,15 @@ cts route gds:
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/pamlico_cmp/$(FLOW_VARIANT) $(LOGS) $(REPORTS) \
 	  $(WORK_HOME)/objects/asap7/pamlico_cmp/$(FLOW_VARIANT)
+
+# continuous integration: model, bench, coverage and mutants, then the flow through placement
+.PHONY: ci model-check bench-check
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+bench-check:
+	signoff run signoff/pamlico_cmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+
+ci: model-check bench-check ci-place

@@ -170,7 +170,7 @@ symmetric, with M[i][i] = A[i][i] + r for every i. In order:
         coefficient 8k + i = x[i]
 
 Here ``M[i][j]`` for i > j is ``A[j][i]``. A pivot that is zero, negative or
-NaN sets the sticky pivot status bit (``STATUS`` bit 1), and the solve goes on
+NaN sets the sticky pivot status bit (an infinite positive pivot does not) (``STATUS`` bit 1), and the solve goes on
 by the rules above, so the coefficients then hold infinities or 0x7FC00000.
 A solid-colour frame with a ridge term of 0 gives such a pivot.
 
@@ -192,7 +192,9 @@ Frames of more than 2^23 - 1 samples
 A frame counter of 24 bits counts the frame's samples. When a frame holds
 more than 2^23 - 1 samples the sticky overflow bit (``STATUS`` bit 0) is set,
 and the frame's coefficients and table are undefined. The block still
-completes the frame and returns 520 beats. The bench cannot run a frame of
+completes the frame and returns 520 beats, and the next frame is not
+affected. The bit is set once a frame's count passes 2^23 - 1, however long
+the frame is. The bench cannot run a frame of
 that length, so the status bit is checked by the full-size frame run outside
 the bench.
 
@@ -209,8 +211,9 @@ that is in the stages when the crossbar stops taking beats, so no beat is lost
 and none is taken twice. The ingest stops accepting beats in the cycle after
 it accepts the ``sample_last`` beat and accepts again only when frame control
 opens the next frame. At the first accepted beat of a frame, the working luma
-edges are loaded from the committed set, so the whole frame is binned by one
-set of edges.
+edges are loaded from the committed set as it stands in that beat's cycle, so
+the whole frame is binned by one set of edges. A commit that lands in the same
+cycle applies from the next frame.
 
 Crossbar
 ~~~~~~~~
@@ -235,19 +238,26 @@ of the updates issued in the last two slots. An empty slot leaves no tag.
   newer sum at t+1.
 * A lane that needs a read in a slot where its bank has a write due is held.
   So is the second lane of a beat whose two lanes name different cells of
-  one bank. A held lane gets a free read slot within two cycles.
+  one bank. A held lane gets a free read slot within two slots, and the
+  second lane of such a beat within three.
 
 The forwarding loop (sum register, three-way select, adder, sum register) is
 one cycle by construction and cannot be pipelined. No bank ever sees a read
 and a write in one cycle.
 
 Without conflicts a sample reaches its cell's sum seven cycles after it is
-accepted: input register, bin stage, hash stage, issue register, transport
-register, read data register, sum register. A held lane adds at most two
-cycles, nine in all, within the limit of ten.
+accepted, counted from the accepting edge to the edge that loads the sum
+register: input register, bin stage, hash stage, issue register, transport
+register, macro read, read data register and sum register. A held lane adds
+at most three cycles, ten in all, which is the limit. Under sustained
+conflicts later beats wait in the skid buffer (four beats deep) and in the
+ingest, and their latency is not bounded by that figure. Uniform random cells
+stall about one cycle in three, because a bank can take a new cell only in a
+slot with no write due.
 
 The frame's last lane issues in some slot t. The drain ends at t+3, when the
-last write has reached its bank, and the tags are cleared then.
+last write has reached its bank, and the tags are cleared then. Frame control
+starts the mean pass one cycle later.
 
 End of frame
 ~~~~~~~~~~~~
@@ -265,6 +275,11 @@ solve      ridge, factorization, two substitutions              about 3,000
 pad        3 sweeps x 64 lines                                  about 1,200
 output     8 + 512 beats, rows cleared behind the read-out      520 with no back-pressure
 =========  ===================================================  =======================
+
+A 3840x2160 frame without bank conflicts (4,147,200 beats) must take at most
+4,300,000 cycles from the acceptance of its first beat to the acceptance of
+its last result beat. Because the end of frame is a constant, the workload
+run's frame time less its own beats, plus 4,147,200, gives that figure.
 
 P is the parameter ``REGRESSION_PRODUCTS`` (4 to 14): the number of FP32
 multipliers and adders of the regression. The figures in the last column are
@@ -287,8 +302,11 @@ CLEAR      writes zero to the whole row
 =========  ==================================================================
 
 A read command in a unit's command register in cycle c returns its data to the
-unit in cycle c+5 with a valid flag. Only one unit drives a bank's access
-path in any phase.
+unit in cycle c+5 with a valid flag, and a write reaches the macro at the end
+of cycle c+2. Only one unit drives a bank's access path in any phase. The
+write buffer is the bank's read data register, which update reads overwrite
+during ingest, so a unit writes all three beats before each COMMIT. A WRITE of
+beat 3 is ignored. Response data is zero while its valid flag is low.
 
 Memories
 --------
@@ -330,7 +348,14 @@ into the other domain, where it resets that domain's half of the register
 port's handshake, so that either reset clears both halves.
 
 The synchronized core reset forces every functional clock gate open, so a
-flip-flop behind a gate that was closed is reset too.
+flip-flop behind a gate that was closed is reset too. The reference bus gates
+are the exception, because nothing behind them is reset and the bus carries a
+neighbour's traffic through ``rst_n``.
+
+A reset reaches the ports within three rising edges of each clock after its
+pin falls. ``sample_ready`` and ``result_valid`` are low from the third
+``clk`` edge, and ``reg_ack`` from the third ``cfg_clk`` edge. A transfer may
+still complete before then.
 
 =========================  ====================================================
 reset                      effect
@@ -360,11 +385,16 @@ During either reset and until both halves of the handshake are out of reset,
 ``reg_ack`` is low and no register request is taken. A request that was
 pending when a reset arrived is not acknowledged. If the host keeps
 ``reg_req`` high, the request is carried out after the reset, possibly for a
-second time. Every register write is idempotent, so a repeated write has the
-effect of one.
+second time. Every register write except a STATUS clear is idempotent, so a
+repeated write has the effect of one. A repeated STATUS clear can also clear a
+bit that was set between its two executions. A write has taken effect in the
+core domain before its ``reg_ack``.
 
 During ``rst_n`` and after it, ``sample_ready`` and ``result_valid`` are low
-until the conditions above are met. The reference bus goes on passing beats
+until the conditions above are met. Once ``result_valid`` is 1 it stays 1,
+with ``result_data`` and ``result_last`` unchanged, until the beat is accepted
+or ``rst_n`` takes effect. A sample beat that has not been accepted may be
+changed or withdrawn. The reference bus goes on passing beats
 through both resets.
 
 Clock gates

@@ -32,13 +32,30 @@ module fp32_add (
   assign b_minus_a = b[30:23] - a[30:23];
   assign distance = a_minus_b[8] ? b_minus_a : a_minus_b[7:0];
 
-  // stage 1: compare and classify
+  // a subnormal has exponent 0, so the raw compare orders it below every normal
+  // number, and its mantissa is cleared when it is the smaller operand
+  logic a_larger;
+  logic larger_sign;
+  logic [7:0] larger_exponent;
+  logic [23:0] larger;
+  logic [23:0] smaller;
+  logic near_shift;
+
+  assign a_larger = a[30:0] >= b[30:0];
+  assign larger_sign = a_larger ? a[31] : b[31];
+  assign larger_exponent = a_larger ? a[30:23] : b[30:23];
+  assign larger = a_larger ? {1'b1, a[22:0]} : {1'b1, b[22:0]};
+  assign smaller = a_larger ? (b_zero ? 24'd0 : {1'b1, b[22:0]}) : (a_zero ? 24'd0 : {1'b1, a[22:0]});
+  assign near_shift = distance == 8'd1;
+
+  // stage 1: ordered operands, near path subtrahend, classes
   logic one_valid;
-  logic [31:0] one_a;
-  logic [31:0] one_b;
-  logic one_a_zero;
-  logic one_b_zero;
-  logic one_a_larger;
+  logic one_sign;
+  logic one_subtract;
+  logic [7:0] one_exponent;
+  logic [23:0] one_larger;
+  logic [23:0] one_smaller;
+  logic [24:0] one_near_subtrahend;
   logic [4:0] one_shift;
   logic one_nan;
   logic one_infinite;
@@ -54,13 +71,13 @@ module fp32_add (
     end
   end
 
-  // a subnormal has exponent 0, so the raw compare orders it below every normal number
   always_ff @(posedge clk) begin
-    one_a <= a;
-    one_b <= b;
-    one_a_zero <= a_zero;
-    one_b_zero <= b_zero;
-    one_a_larger <= a[30:0] >= b[30:0];
+    one_sign <= larger_sign;
+    one_subtract <= a[31] ^ b[31];
+    one_exponent <= larger_exponent;
+    one_larger <= larger;
+    one_smaller <= smaller;
+    one_near_subtrahend <= near_shift ? {1'b0, smaller} : {smaller, 1'b0};
     one_shift <= distance[7:5] != 3'd0 ? 5'd31 : distance[4:0];
     one_nan <= a_nan || b_nan || (a_infinite && b_infinite && a[31] != b[31]);
     one_infinite <= a_infinite || b_infinite;
@@ -69,50 +86,21 @@ module fp32_add (
     one_zero_sign <= a[31] && b[31];
   end
 
-  // swap, zero masking
-  logic larger_sign;
-  logic [7:0] larger_exponent;
-  logic [23:0] larger;
-  logic [23:0] smaller;
-
-  always_comb begin
-    if (one_a_larger) begin
-      larger_sign = one_a[31];
-      larger_exponent = one_a[30:23];
-      larger = {1'b1, one_a[22:0]};
-      smaller = one_b_zero ? 24'd0 : {1'b1, one_b[22:0]};
-    end else begin
-      larger_sign = one_b[31];
-      larger_exponent = one_b[30:23];
-      larger = {1'b1, one_b[22:0]};
-      smaller = one_a_zero ? 24'd0 : {1'b1, one_a[22:0]};
-    end
-  end
-
   // far path alignment with guard, round and sticky
   logic [26:0] smaller_wide;
   logic [26:0] smaller_shifted;
   logic [26:0] lost_mask;
   logic smaller_sticky;
 
-  assign smaller_wide = {smaller, 3'b000};
+  assign smaller_wide = {one_smaller, 3'b000};
   assign smaller_shifted = smaller_wide >> one_shift;
   assign lost_mask = ~(27'h7FFFFFF << one_shift);
   assign smaller_sticky = (smaller_wide & lost_mask) != 27'd0;
 
-  // near path difference, exact for a distance of 0 or 1, formed both ways ahead of the swap
-  // the and-or selects keep synthesis from sharing one subtractor behind a mux
-  logic [23:0] a_mantissa;
-  logic [23:0] b_mantissa;
-  logic [24:0] near_a_minus_b;
-  logic [24:0] near_b_minus_a;
+  // near path difference, exact for a distance of 0 or 1
   logic [24:0] near_difference;
 
-  assign a_mantissa = one_a_zero ? 24'd0 : {1'b1, one_a[22:0]};
-  assign b_mantissa = one_b_zero ? 24'd0 : {1'b1, one_b[22:0]};
-  assign near_a_minus_b = {a_mantissa, 1'b0} - (one_shift[0] ? {1'b0, b_mantissa} : {b_mantissa, 1'b0});
-  assign near_b_minus_a = {b_mantissa, 1'b0} - (one_shift[0] ? {1'b0, a_mantissa} : {a_mantissa, 1'b0});
-  assign near_difference = (near_a_minus_b & {25{one_a_larger}}) | (near_b_minus_a & {25{!one_a_larger}});
+  assign near_difference = {one_larger, 1'b0} - one_near_subtrahend;
 
   // stage 2: aligned operands and near difference
   logic two_valid;
@@ -137,10 +125,10 @@ module fp32_add (
   end
 
   always_ff @(posedge clk) begin
-    two_sign <= larger_sign;
-    two_subtract <= one_a[31] ^ one_b[31];
-    two_exponent <= larger_exponent;
-    two_larger <= larger;
+    two_sign <= one_sign;
+    two_subtract <= one_subtract;
+    two_exponent <= one_exponent;
+    two_larger <= one_larger;
     two_smaller <= {smaller_shifted[26:1], smaller_shifted[0] | smaller_sticky};
     two_near <= near_difference;
     two_nan <= one_nan;
@@ -235,9 +223,9 @@ module fp32_add (
   logic near_underflow;
   logic [2:0] window;
 
-  // each window is incremented in parallel with the rounding decision, with and-or
-  // selects as above; the hidden bit is always set, so a carry out of the fraction
-  // is a carry out of the mantissa
+  // each window is incremented alongside the rounding decision, and the and-or
+  // selects keep synthesis from sharing one incrementer behind a mux
+  // the hidden bit is always set, so a carry out of the fraction is a carry out of the mantissa
   assign increment_high = {1'b0, three_far[26:4]} + 24'd1;
   assign increment_middle = {1'b0, three_far[25:3]} + 24'd1;
   assign increment_low = {1'b0, three_far[24:2]} + 24'd1;

@@ -21,9 +21,9 @@ module fp32_mul (
     return rows;
   endfunction
 
-  // Each radix-4 row is kept to 26 bits with its sign extension folded into one
-  // constant: a row of sign s reads {~s, bits} and the constant subtracts 2^25 at
-  // each row's weight.
+  // each radix-4 row is kept to 26 bits by folding its sign extension into one
+  // constant, so a row of sign s reads {~s, bits} and the constant takes 2^25 off
+  // at the weight of every row
   function automatic logic [WIDTH-1:0] sign_correction();
     logic [WIDTH-1:0] total;
     total = '0;

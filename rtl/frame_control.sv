@@ -69,7 +69,7 @@ module frame_control
   logic [BANKS-1:0] access_valid;
   logic [BANKS-1:0][ACCESS_BITS-2:0] access_command;
 
-  // The ingest reopens in the cycle in which the last result beat is taken,
+  // the ingest reopens in the cycle in which the last result beat is taken,
   // so that sample_ready rises in the cycle after.
   assign reopen = phase == PHASE_OUTPUT && output_done;
   assign frame_start = opening || reopen;
@@ -175,8 +175,8 @@ module frame_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  for (genvar b = 0; b < BANKS; b++) begin : centre
+    always_ff @(posedge clk) begin
       if (rst) begin
         access_valid[b] <= 1'b0;
       end else begin
@@ -184,12 +184,8 @@ module frame_control
       end
       access_command[b] <= selected_access[b][ACCESS_BITS-2:0];
     end
-  end
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_access[b] = {access_valid[b], access_command[b]};
-    end
+    assign bank_access[b] = {access_valid[b], access_command[b]};
   end
 
   // centre response registers

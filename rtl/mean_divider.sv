@@ -10,8 +10,8 @@ module mean_divider #(
   output logic [QUOTIENT_BITS-1:0] quotient
 );
 
-  // The dividend is the sum times 4096. Its bits above the quotient width start
-  // as the remainder, and the rest is shifted out as quotient bits come in.
+  // the dividend is the sum times 4096, its bits above the quotient width start
+  // as the remainder and the rest is shifted out as quotient bits come in
   localparam int LOW_BITS = QUOTIENT_BITS - 12;
   localparam int REMAINDER_BITS = SUM_BITS - LOW_BITS;
 

@@ -13,11 +13,11 @@ module mean_unit
   localparam int SLOT = 28;
   localparam int CELLS = 512;
 
-  // Phases of a slot. Reads of the slot's cell are decided in phases 0 to 2 and
-  // answered in phases 6 to 8, where they load the dividers. The dividers step
-  // through phases 9 to 27 and 0 to 4 of the next slot (the 22-bit SDR ones
-  // from phase 11), whose phases 5 to 8 write the means back while the next
-  // cell's sums load behind them.
+  // reads of a cell are decided in phases 0 to 2 and answered in phases 6 to 8,
+  // where they load the dividers, which step through phases 9 to 27 and 0 to 4 of
+  // the next slot (the 22-bit SDR ones from phase 11)
+  // phases 5 to 8 of that slot write the means back while the sums of the next
+  // cell load behind them
   localparam int LOAD_FIRST = 6;
   localparam int WRITE_FIRST = 5;
   localparam int COMMIT_PHASE = 8;
@@ -93,18 +93,32 @@ module mean_unit
     end
   end
 
-  // divider loads, one beat a phase
+  // divider loads, one beat a phase, and steps, decoded a phase ahead because
+  // each strobe fans out to every bit of the dividers
+  logic [4:0] next_phase;
   logic load_0;
   logic load_1;
   logic load_2;
   logic step;
   logic step_sdr;
 
-  assign load_0 = reading && phase == 5'(LOAD_FIRST);
-  assign load_1 = reading && phase == 5'(LOAD_FIRST + 1);
-  assign load_2 = reading && phase == 5'(LOAD_FIRST + 2);
-  assign step = running && (phase < 5'(WRITE_FIRST) || phase > 5'(COMMIT_PHASE));
-  assign step_sdr = step && phase != 5'(COMMIT_PHASE + 1) && phase != 5'(COMMIT_PHASE + 2);
+  assign next_phase = phase == 5'(SLOT - 1) ? 5'd0 : phase + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_0 <= 1'b0;
+      load_1 <= 1'b0;
+      load_2 <= 1'b0;
+      step <= 1'b0;
+      step_sdr <= 1'b0;
+    end else begin
+      load_0 <= reading && next_phase == 5'(LOAD_FIRST);
+      load_1 <= reading && next_phase == 5'(LOAD_FIRST + 1);
+      load_2 <= reading && next_phase == 5'(LOAD_FIRST + 2);
+      step <= running && (next_phase < 5'(WRITE_FIRST) || next_phase > 5'(COMMIT_PHASE));
+      step_sdr <= running && (next_phase < 5'(WRITE_FIRST) || next_phase > 5'(COMMIT_PHASE + 2));
+    end
+  end
 
   logic [COUNT_BITS-1:0] count;
   logic occupied;
@@ -167,7 +181,7 @@ module mean_unit
     .clk(clk), .load_value(hcr_value), .load_mask(hcr_mask), .step(step), .divisor(count), .quotient(hcr_mean)
   );
 
-  // mean layout beats; a cell with no samples writes zero means
+  // mean layout beats, zero means for a cell without samples
   logic [BEAT_BITS-1:0] write_beat_0;
   logic [BEAT_BITS-1:0] write_beat_1;
   logic [BEAT_BITS-1:0] write_beat_2;

@@ -45,7 +45,7 @@ module output_unit
   logic spare_last;
   logic [63:0] spare_data;
 
-  // Reads are issued only against free queue entries, counting the reads
+  // reads are issued only against free queue entries, counting the reads
   // still in flight, so a stalled result port never overruns the queue.
   assign issue = active && !read_count[9] && outstanding < 4'(DEPTH);
   assign read_bank = 3'(read_count[8:6] + read_count[5:3] + 3'(3 * read_count[2:0]));
@@ -128,7 +128,7 @@ module output_unit
     end
   end
 
-  // The result register has a spare entry behind it, so result_ready only
+  // the result register has a spare entry behind it, so result_ready only
   // steers the result register and never reaches the queue or the reads.
   assign advance = !result_valid || result_ready;
 
@@ -181,7 +181,7 @@ module output_unit
     end
   end
 
-  // The phase ends on the edge that takes the last beat, and this unit's
+  // the phase ends on the edge that takes the last beat, and this unit's
   // clock stops with it, so done comes straight from the handshake.
   assign done = result_valid && result_ready && result_last;
 

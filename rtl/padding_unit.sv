@@ -34,9 +34,9 @@ module padding_unit
   logic select_cr;
   logic [2:0] select_offset;
 
-  // Every line of a sweep takes five slots: the read of this line, then
+  // every line of a sweep takes five slots: the read of this line, then
   // the two zero beats, beat 0 and the commit of the line read before it.
-  // The read of line n returns in slot 0 of line n + 1.
+  // the read of line n returns in slot 0 of line n + 1.
 
   // schedule
   assign last_slot = slot == 3'(SLOTS - 1);

@@ -1,7 +1,7 @@
 module pamlico_cmp
   import pamlico_pkg::*;
 #(
-  parameter int REGRESSION_PRODUCTS = 7
+  parameter int REGRESSION_PRODUCTS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -199,10 +199,8 @@ module pamlico_cmp
   );
 
   // frame control
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      update_valid[b] = update[b][UPDATE_BITS-1];
-    end
+  for (genvar b = 0; b < BANKS; b++) begin : update_flag
+    assign update_valid[b] = update[b][UPDATE_BITS-1];
   end
 
   frame_control control (

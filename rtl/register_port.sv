@@ -71,7 +71,7 @@ module register_port (
     end
   end
 
-  // A toggle cleared by a core reset passes the synchronizer above no sooner
+  // a toggle cleared by a core reset passes the synchronizer above no sooner
   // than the same reset passes this half's own, so it is never taken as an
   // answer. The mask drops an answer as soon as a reset has been seen.
   assign reg_ack = acknowledge && !rst;

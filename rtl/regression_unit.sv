@@ -17,8 +17,7 @@ module regression_unit
   localparam int SLOT = (SUMS + PRODUCTS - 1) / PRODUCTS;
   localparam logic [31:0] ONE = 32'h3F800000;
 
-  // Offsets in cycles from the first read decision of a cell. The feature
-  // multiplier serves one cell a slot, so a four-cycle slot keeps it busy.
+  // offsets in cycles from the first read decision of a cell
   localparam int READ_LAST = 2;
   localparam int LOAD_SDR_FIRST = 6;
   localparam int FEATURE_ISSUE = 7;
@@ -254,18 +253,24 @@ module regression_unit
     end
   end
 
-  always_comb begin
-    feature_a = stage_cb;
-    feature_b = stage_cr;
-    if (feature_issue[0]) begin
-      feature_a = stage_y;
-      feature_b = stage_cb;
-    end else if (feature_issue[1]) begin
-      feature_a = stage_y;
-    end else if (feature_issue[3]) begin
-      feature_a = feature_product;
+  // both operands have registers of their own, y then cb on one side and cb then
+  // cr on the recoded side, so that only the last product passes a select
+  logic [31:0] multiplicand;
+
+  always_ff @(posedge clk) begin
+    if (running && phase == phase_of(LOAD_SDR_FIRST)) begin
+      multiplicand <= to_float({beat[21:0], 2'b00});
+      feature_b <= to_float({beat[43:22], 2'b00});
+    end
+    if (running && phase == phase_of(LOAD_SDR_FIRST + 1)) begin
+      feature_b <= to_float({beat[21:0], 2'b00});
+    end
+    if (running && phase == phase_of(FEATURE_ISSUE + 1)) begin
+      multiplicand <= stage_cb;
     end
   end
+
+  assign feature_a = feature_issue[3] ? feature_product : multiplicand;
 
   fp32_mul u_feature (
     .clk(clk),
@@ -349,7 +354,7 @@ module regression_unit
     end
   end
 
-  // products and accumulation, PRODUCTS lanes; lane m serves products m, m + P, m + 2P, ...
+  // products and accumulation, lane m serving products m, m + P, m + 2P and so on
   logic [31:0] accumulator [SUMS];
   logic [PRODUCTS-1:0] sum_valid;
   logic [PRODUCTS-1:0][31:0] sum_result;
@@ -357,31 +362,31 @@ module regression_unit
   for (genvar m = 0; m < PRODUCTS; m++) begin : g_lane
     localparam int LANE_SUMS = (SUMS - m + PRODUCTS - 1) / PRODUCTS;
 
-    logic [3:0] first_index;
-    logic [3:0] second_index;
-    logic [LANE_SUMS-1:0][3:0] first_table;
-    logic [LANE_SUMS-1:0][3:0] second_table;
     logic operand_valid;
     logic [31:0] operand_a;
     logic [31:0] operand_b;
+    logic [LANE_SUMS-1:0][31:0] first_choice;
+    logic [LANE_SUMS-1:0][31:0] second_choice;
+    logic [31:0] first_next;
+    logic [31:0] second_next;
     logic product_valid;
     logic [31:0] product;
     logic [31:0] accumulator_read;
     logic [31:0] running_sum;
     logic [31:0] addend;
 
-    for (genvar c = 0; c < LANE_SUMS; c++) begin : g_table
-      assign first_table[c] = 4'(first_feature(c * PRODUCTS + m));
-      assign second_table[c] = 4'(second_feature(c * PRODUCTS + m));
+    for (genvar c = 0; c < LANE_SUMS; c++) begin : g_choice
+      assign first_choice[c] = feature[first_feature(c * PRODUCTS + m)];
+      assign second_choice[c] = feature[second_feature(c * PRODUCTS + m)];
     end
 
     always_comb begin
-      first_index = 4'd0;
-      second_index = 4'd0;
+      first_next = '0;
+      second_next = '0;
       for (int c = 0; c < LANE_SUMS; c++) begin
         if (select_index == 4'(c)) begin
-          first_index = first_table[c];
-          second_index = second_table[c];
+          first_next = first_choice[c];
+          second_next = second_choice[c];
         end
       end
     end
@@ -395,8 +400,8 @@ module regression_unit
     end
 
     always_ff @(posedge clk) begin
-      operand_a <= feature[first_index];
-      operand_b <= feature[second_index];
+      operand_a <= first_next;
+      operand_b <= second_next;
     end
 
     fp32_mul u_multiply (

@@ -11,11 +11,11 @@ module solve_sequencer
   output logic                               pivot_set
 );
 
-  // Every step of the solve is a chain: a start value, then one subtraction of a
-  // product per term, then a store or a division. A term takes four cycles: the
-  // multiplier operands are selected in quarter 0 and issued in quarter 1, and
-  // the product and the previous difference meet at the adder in quarter 0 of
-  // the next term.
+  // every step of the solve is a chain of a start value, one subtraction of a
+  // product per term, and a store or a division
+  // a term takes four cycles, with the multiplier operands selected in quarter 0
+  // and issued in quarter 1, so that the product and the previous difference meet
+  // at the adder in quarter 0 of the next term
   typedef enum logic [2:0] {
     KIND_WORK,
     KIND_PIVOT,
@@ -224,19 +224,30 @@ module solve_sequencer
   );
 
   logic stepping;
-  logic first_term;
+  logic take_start;
+  logic take_ridge;
 
   assign stepping = state == STATE_STEP && quarter == 2'd0;
   assign multiply_issue = state == STATE_STEP && quarter == 2'd1 && step < terms;
-  assign first_term = step == 3'd1 && kind != KIND_PIVOT;
   assign add_issue = stepping && ((step == 3'd0 && kind == KIND_PIVOT) || (product_valid && kind != KIND_WORK));
-  assign add_a = step == 3'd0 || first_term ? start_value : difference;
-  assign add_b = step == 3'd0 ? ridge_held : {~product[31], product[30:0]};
+  assign add_a = take_start ? start_value : difference;
+  assign add_b = take_ridge ? ridge_held : {~product[31], product[30:0]};
+
+  // adder operand selects, registered a cycle ahead to keep the control decode
+  // off the path into the adder
+  always_ff @(posedge clk) begin
+    if (state == STATE_SETUP) begin
+      take_start <= 1'b1;
+      take_ridge <= 1'b1;
+    end else if (state == STATE_STEP && quarter == 2'd3) begin
+      take_start <= step == 3'd0 && kind != KIND_PIVOT;
+      take_ridge <= 1'b0;
+    end
+  end
 
   // a chain without additions ends with its start value
   assign chain_result = sum_valid ? difference : start_value;
   assign divide_issue = state == STATE_FINISH && (kind == KIND_LOWER || kind == KIND_SCALE);
-  assign divisor = kind == KIND_LOWER ? pivot[column] : pivot[row];
 
   // pivot test: positive unless zero, negative or NaN
   logic positive;
@@ -312,6 +323,24 @@ module solve_sequencer
     end
   end
 
+  // shared read ports: coefficients for a start value or a term, pivots for a term or a divisor
+  logic [3:0] coefficient_read;
+  logic [2:0] pivot_read;
+  logic [31:0] coefficient_value;
+  logic [31:0] pivot_value;
+
+  assign coefficient_read = state == STATE_SETUP ? {target, row} : {target, term};
+  assign coefficient_value = coefficient[coefficient_read];
+  assign pivot_read = state == STATE_STEP ? term : (kind == KIND_LOWER ? column : row);
+  assign pivot_value = pivot[pivot_read];
+
+  // the divisor is read at the start of the chain, so no select sits in front of the divider
+  always_ff @(posedge clk) begin
+    if (state == STATE_SETUP) begin
+      divisor <= pivot_value;
+    end
+  end
+
   // start value of the chain
   always_ff @(posedge clk) begin
     if (state == STATE_SETUP) begin
@@ -319,7 +348,7 @@ module solve_sequencer
         KIND_PIVOT: start_value <= sums[upper_index(column, column)];
         KIND_LOWER: start_value <= sums[upper_index(column, row)];
         KIND_FORWARD: start_value <= sums[6'd36 + {2'd0, target, row}];
-        default: start_value <= coefficient[{target, row}];
+        default: start_value <= coefficient_value;
       endcase
     end
   end
@@ -328,11 +357,31 @@ module solve_sequencer
   always_ff @(posedge clk) begin
     if (stepping && step < terms) begin
       operand_x <= lower[lower_index(x_row, x_column)];
-      operand_y <= kind == KIND_WORK ? pivot[term] : coefficient[{target, term}];
+      operand_y <= kind == KIND_WORK ? pivot_value : coefficient_value;
     end
   end
 
-  // register file writes
+  // coefficient writes: work products during the factorization, then z, w and x in place
+  logic coefficient_write;
+  logic [3:0] coefficient_index;
+  logic [31:0] coefficient_data;
+
+  always_comb begin
+    coefficient_write = 1'b0;
+    coefficient_index = {target, row};
+    coefficient_data = chain_result;
+    if (stepping && product_valid && kind == KIND_WORK) begin
+      coefficient_write = 1'b1;
+      coefficient_index = {1'b0, step - 3'd1};
+      coefficient_data = product;
+    end else if (state == STATE_FINISH && (kind == KIND_FORWARD || kind == KIND_BACK)) begin
+      coefficient_write = 1'b1;
+    end else if (state == STATE_DIVIDE && quotient_valid && kind == KIND_SCALE) begin
+      coefficient_write = 1'b1;
+      coefficient_data = quotient;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE && start) begin
       ridge_held <= ridge;
@@ -343,14 +392,8 @@ module solve_sequencer
     if (state == STATE_DIVIDE && quotient_valid && kind == KIND_LOWER) begin
       lower[lower_index(row, column)] <= quotient;
     end
-    if (stepping && product_valid && kind == KIND_WORK) begin
-      coefficient[{1'b0, step - 3'd1}] <= product;
-    end
-    if (state == STATE_FINISH && (kind == KIND_FORWARD || kind == KIND_BACK)) begin
-      coefficient[{target, row}] <= chain_result;
-    end
-    if (state == STATE_DIVIDE && quotient_valid && kind == KIND_SCALE) begin
-      coefficient[{target, row}] <= quotient;
+    if (coefficient_write) begin
+      coefficient[coefficient_index] <= coefficient_data;
     end
   end
 

@@ -30,7 +30,7 @@ module pamlico_cmp_tb;
   localparam logic [5:0] ADDRESS_STATUS = 6'h07;
   localparam logic [5:0] ADDRESS_FRAME_COUNT = 6'h08;
   localparam logic [31:0] ID_VALUE = 32'h434D5001;
-  localparam logic [31:0] PARAMS_VALUE = 32'd7;
+  localparam logic [31:0] PARAMS_VALUE = 32'd4;
   localparam logic [31:0] EDGES_A_RESET = {2'b0, 10'd384, 10'd256, 10'd128};
   localparam logic [31:0] EDGES_B_RESET = {2'b0, 10'd768, 10'd640, 10'd512};
   localparam logic [31:0] EDGES_C_RESET = {22'b0, 10'd896};
