@@ -18,8 +18,9 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 synth:
 	$(ORFS) synth
 
-synth-report: synth
-	yosys -q -p 'read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/*SS*.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib; read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top pamlico_cmp; tee -o $(REPORTS)/synth_hierarchy.txt stat -top pamlico_cmp $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib,-liberty $(lib))'
+# cells and area per module, from the hierarchical netlist
+synth-report: $(RESULTS)/1_2_yosys.v
+	sed -n '/=== design hierarchy ===/,$$p' $(REPORTS)/synth_stat.txt
 
 floorplan:
 	$(ORFS) floorplan
@@ -27,25 +28,27 @@ floorplan:
 place:
 	$(ORFS) place
 
-timing-place: place
+timing-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_place.tcl RUN_LOG_NAME_STEM=timing_place
 
-image: place
+image: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place
 
-check-floorplan: place
-	openroad -no_init -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+check-floorplan: $(RESULTS)/3_place.odb
+	openroad -no_init -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk | tee $(LOGS)/check_floorplan.log
 
 # a constraint that matches nothing shows as an STA warning once the constraints are being read
-ci-checks: place
+ci-checks: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CHECK_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CHECK_MODE=shift
 	@! sed -n '/^reading constraints/,/^constraints read/p' $(LOGS)/ci_checks_func.log $(LOGS)/ci_checks_shift.log | grep 'WARNING STA-'
 
-early: place
+early: $(RESULTS)/3_place.odb
 	signoff run signoff/pamlico_cmp.toml --early $(RESULTS)/3_place.odb
 
-ci-place: place ci-checks check-floorplan early
+# the checks read the placed database as it stands; ci-place builds it first
+ci-place: place
+	$(MAKE) ci-checks check-floorplan early
 
 cts route gds:
 	@echo "$@: not written yet; the flow stops after detailed placement" >&2

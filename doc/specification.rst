@@ -28,7 +28,7 @@ After the last beat, ``sample_ready`` stays low while the end of frame runs:
 the drain, the mean pass, the regression pass, the solve, the padding sweeps
 and the output. The output sends 8 coefficient beats and then 512 table beats
 on the result port, the last with ``result_last`` set, and clears each bank
-row behind the read-out. ``sample_ready`` rises again in the cycle after the
+row behind the read-out. ``sample_ready`` rises again two cycles after the
 last table beat has been accepted, so frames never overlap.
 
 Lattice

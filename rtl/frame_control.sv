@@ -69,9 +69,8 @@ module frame_control
   logic [BANKS-1:0] access_valid;
   logic [BANKS-1:0][ACCESS_BITS-2:0] access_command;
 
-  // the ingest reopens in the cycle in which the last result beat is taken,
-  // so that sample_ready rises in the cycle after.
-  assign reopen = phase == PHASE_OUTPUT && output_done;
+  // the ingest reopens in the cycle after the last result beat is taken,
+  // which keeps the result_ready pin out of the ingest's enables.
   assign frame_start = opening || reopen;
 
   // phase sequence
@@ -141,6 +140,7 @@ module frame_control
   always_ff @(posedge clk) begin
     if (rst) begin
       opening <= 1'b0;
+      reopen <= 1'b0;
       mean_start <= 1'b0;
       regression_start <= 1'b0;
       solve_start <= 1'b0;
@@ -149,6 +149,7 @@ module frame_control
       frame_done <= 1'b0;
     end else begin
       opening <= phase == PHASE_WAIT && edges_ready;
+      reopen <= phase == PHASE_OUTPUT && output_done;
       mean_start <= phase == PHASE_DRAIN && drain_count == 2'(DRAIN_CYCLES - 1);
       regression_start <= phase == PHASE_MEAN && mean_done;
       solve_start <= phase == PHASE_REGRESS && regression_done;
