@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run is taken at 888.8 ps with the project's constraints. Slack is the
+project's placed timing (``make timing-place``: SS corner, 5% derates, 27 ps
+setup uncertainty, placement parasitics, ideal clocks). Area is the synthesized
+cell area with the eight macros (12,450 um²).
+
+=====  ===========  =========  =============  ========  ========  ========  ========  ======  ===========  ================
+run    RTL          P          stage reached  WNS (ps)  TNS (ps)  hold WS   overflow  DRC     cells        area (um²)
+=====  ===========  =========  =============  ========  ========  ========  ========  ======  ===========  ================
+01     before       7          detailed       -153.1    -2955.5   +0.3      not run   not run 157,213      31,800
+       35d1a0c                 placement
+02     35d1a0c      4          detailed       -66.9     -1236.7   +2.4      not run   not run 130,957      28,744
+                               placement
+=====  ===========  =========  =============  ========  ========  ========  ========  ======  ===========  ================
+
+Hold WS is the flow's own figure after detailed placement, before the clock
+tree, so it says little yet. Global routing, detailed routing and DRC have not
+been run. Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_ and
+`02 P = 4 <02_p4.rst>`_.
