@@ -13,9 +13,11 @@ run    RTL          P          stage reached  WNS (ps)  TNS (ps)  hold WS   over
        35d1a0c                 placement
 02     35d1a0c      4          detailed       -66.9     -1236.7   +2.4      not run   not run 130,957      28,744
                                placement
+03     bfe2aba      4          detailed       -0.2      -0.2      +3.6      not run   not run 131,720      28,778
+                               placement
 =====  ===========  =========  =============  ========  ========  ========  ========  ======  ===========  ================
 
 Hold WS is the flow's own figure after detailed placement, before the clock
 tree, so it says little yet. Global routing, detailed routing and DRC have not
 been run. Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_ and
-`02 P = 4 <02_p4.rst>`_.
+`02 P = 4 <02_p4.rst>`_, `03 registered reopen <03_reopen.rst>`_.
