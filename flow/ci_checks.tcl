@@ -1,7 +1,3 @@
-# Placed-design checks for CI, in one session per mode (CHECK_MODE func or shift), with the committed
-# constraints read afresh. Any STA warning printed after the line "reading constraints" counts as a constraint
-# that matches nothing; the Makefile looks for it in the log.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -10,6 +6,8 @@ source $::env(LAYER_PARASITICS_FILE)
 
 set mode $::env(CHECK_MODE)
 set failures 0
+
+# an STA warning between these two lines is a constraint that matches nothing; the Makefile looks for it
 puts "reading constraints: constraints/$mode.sdc"
 read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
 puts "constraints read"

@@ -13,7 +13,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FUNCTIONAL_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export CORNER = WC
+# LVT first gives the flip-flops and clock buffers; SLVT is held to 28% of cells
 export ASAP7_USE_VT = LVT RVT SLVT
+# the kit's adder map and synth's own ABC pass give slower adders, so both are left out
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
@@ -28,10 +30,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: 6162 sites by 948 rows from a corner on the 0.108 x 0.27 um grid; the row count keeps the top
+# floorplan: 5850 sites by 900 rows from a corner on the 0.108 x 0.27 um grid; the row count keeps the top
 # core edge on the M4 track grid of the macro pins, so the north macros stand flush with it
-export DIE_AREA = 0 0 334.908 258.12
-export CORE_AREA = 1.08 1.08 333.828 257.04
+export DIE_AREA = 0 0 318.06 245.16
+export CORE_AREA = 1.08 1.08 316.98 244.08
 export REFERENCE_GAP_UM = 20
 export MACRO_HALO_UM = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -20,7 +20,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.set_config("cell-box-color", "#808080")
 
 # cell outlines, regions, pins and the M8 and M9 mesh; the signal wires are left out
 shown = {"OUTLINE": 0x404040, "REGIONS": 0xff8000, "M4.PIN": 0xd00000, "M5.PIN": 0xd00000, "M6.PIN": 0xd00000,

@@ -4,7 +4,6 @@
 # tracks, with each ref_out bit straight below its ref_in bit.
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]

@@ -15,6 +15,7 @@ SIDE_PINS = {
 }
 NORTH_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
 SOUTH_ORIENTATIONS = ["R180", "MX", "R180", "MX"]
+SLVT_SHARE = 0.28
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 CHAINS = 16
 CHAIN_BALANCE = 0.05
@@ -63,6 +64,11 @@ report("utilization", utilization <= UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
        f"{utilization:.1f}% of a {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um core, "
        f"target {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} point after routing")
 report("aspect ratio", abs(core.dx() / core.dy() - 1.3) <= 0.05, f"{core.dx() / core.dy():.3f}, planned 1.3")
+
+# threshold voltage mix
+logic = [inst for inst in cells if inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")]
+slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in logic)
+report("SLVT share", slvt <= SLVT_SHARE * len(logic), f"{slvt} of {len(logic)} cells, {100.0 * slvt / len(logic):.1f}%")
 
 # macro rows: four flush with each core edge, split by the central gap, facing each other in each half row
 flush = 0.05 * dbu
