@@ -9,7 +9,8 @@ export DESIGN_NICKNAME = pamlico_cmp
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/pamlico_pkg.sv \
   $(filter-out %/pamlico_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# the flow's constraints are func.sdc with scan_en left free, so that shift paths get hold repair
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export FUNCTIONAL_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export CORNER = WC
@@ -49,7 +50,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# clock tree: the macros' clock pins are taken off before the tree and hung on its leaves after it, and the
+# constraints are read again with the tree built before setup and hold repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # routing layers: signals on M1 to M7, M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2

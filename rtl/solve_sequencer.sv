@@ -270,7 +270,11 @@ module solve_sequencer
           end
         end
         STATE_SETUP: begin
-          state <= adds ? STATE_STEP : STATE_FINISH;
+          if (adds) begin
+            state <= STATE_STEP;
+          end else begin
+            state <= STATE_FINISH;
+          end
         end
         STATE_STEP: begin
           if (quarter == 2'd3 && step == terms) begin

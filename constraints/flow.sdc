@@ -1,0 +1,10 @@
+source $::env(PROJECT_DIR)/constraints/func.sdc
+
+# The flow leaves scan_en free, so that the shift paths between scan flip-flops are timed at the functional clock
+# and get hold repair. Sign-off holds scan_en at 0 in func and at 1 in shift, so this file is read by the flow only.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_reference -max [expr {0.50 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+
+# scan_en settles during the shift clock's 10 ns, so setup from it is not repaired at the functional period; its hold stays timed
+set_false_path -setup -from [get_ports scan_en]
