@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_min +seed=1",
-      "+test=ref_bus"
+      "+test=ref_bus",
+      "+test=results"
     ]
   },
   "spec": "doc/specification.rst",

@@ -272,6 +272,10 @@ accepted. Only ``rst_n`` ends a beat early. ``result_ready`` can be low for
 any number of cycles. While ``result_valid`` is 0, ``result_last`` is 0 and
 ``result_data`` is not defined.
 
+``result_valid`` does not depend on ``result_ready``. A beat is offered
+whether or not ``result_ready`` is 1, so a receiver may wait for
+``result_valid`` before it raises ``result_ready``.
+
 Every frame returns exactly 520 beats: 8 coefficient beats, then 512 table
 beats in lattice order. ``result_last`` is 1 on beat 519 only.
 

@@ -195,6 +195,29 @@ def edges():
     return frames
 
 
+# A strong y*cb*cr term drives several divisions of the solve to quotients of 2 and more.
+def cubic_hdr(scale):
+    def hdr(generator, y, cb, cr):
+        product = (y / 1024 - 0.5) * (cb / 1024 - 0.5) * (cr / 1024 - 0.5)
+        return (clamp(round(4096 * (0.5 + scale * product)) + generator.noise(3), 0, 4095),
+                clamp(round(4096 * (0.5 - 0.8 * scale * product)) + generator.noise(3), 0, 4095))
+    return hdr
+
+
+def cubic():
+    generator = Generator(9)
+    luma = luma_values(DEFAULT_EDGES)
+    frames = []
+    for scale, ridge in ((3.9, 0), (-3.6, fp32_power_of_two(-12))):
+        pairs = []
+        for i in range(700):
+            bank = 2 * (i % 4)
+            pairs.append([sample_in_cell(generator, cell_in_bank(generator, bank + lane), luma, cubic_hdr(scale))
+                          for lane in (0, 1)])
+        frames.append(frame_of(pairs, DEFAULT_EDGES, ridge))
+    return frames
+
+
 def reset():
     generator = Generator(8)
     pairs = [(random_sample(generator), random_sample(generator)) for _ in range(800)]
@@ -210,6 +233,7 @@ CASE_BUILDERS = {
     "grey": grey,
     "edges": edges,
     "reset": reset,
+    "cubic": cubic,
 }
 
 

@@ -162,10 +162,12 @@ module pamlico_cmp_tb;
   bit first_beat_seen [MAX_FRAMES];
   bit last_beat_seen [MAX_FRAMES];
   bit first_result_seen [MAX_FRAMES];
+  bit first_offer_seen [MAX_FRAMES];
   bit frame_done [MAX_FRAMES];
   int first_accept_cycle [MAX_FRAMES];
   int last_accept_cycle [MAX_FRAMES];
   int first_result_cycle [MAX_FRAMES];
+  int first_offer_cycle [MAX_FRAMES];
   int last_result_cycle [MAX_FRAMES];
   int frame_stalls [MAX_FRAMES];
 
@@ -229,10 +231,12 @@ module pamlico_cmp_tb;
       first_beat_seen[f] = 1'b0;
       last_beat_seen[f] = 1'b0;
       first_result_seen[f] = 1'b0;
+      first_offer_seen[f] = 1'b0;
       frame_done[f] = 1'b0;
       first_accept_cycle[f] = 0;
       last_accept_cycle[f] = 0;
       first_result_cycle[f] = 0;
+      first_offer_cycle[f] = 0;
       last_result_cycle[f] = 0;
       frame_stalls[f] = 0;
     end
@@ -457,6 +461,11 @@ module pamlico_cmp_tb;
         else if (result_data !== previous_data || result_last !== previous_last)
           fail($sformatf("result beat %0d changed while stalled: %h -> %h", result_beat, previous_data, result_data));
       end
+      if (result_valid && result_queue.size() > 0 && result_beat == 0 && result_queue[0] >= 0
+          && !first_offer_seen[result_queue[0]]) begin
+        first_offer_seen[result_queue[0]] = 1'b1;
+        first_offer_cycle[result_queue[0]] = cycle;
+      end
       if (result_valid && result_queue.size() == 0) begin
         if (!result_unexpected_reported)
           fail("result_valid high with no frame pending");
@@ -599,14 +608,17 @@ module pamlico_cmp_tb;
     sample_mode = 0;
   endtask
 
-  // result port driver
+  // result port driver; a receiver that waits for result_valid before it raises result_ready is legal
   int result_ready_pct = 100;
   int result_ready_force = -1;
+  bit result_ready_waits = 1'b0;
 
   always begin
     @(negedge clk);
     if (result_ready_force >= 0)
       result_ready = result_ready_force[0];
+    else if (result_ready_waits)
+      result_ready = result_valid && $urandom_range(0, 99) < result_ready_pct;
     else
       result_ready = $urandom_range(0, 99) < result_ready_pct;
   end
@@ -978,6 +990,37 @@ module pamlico_cmp_tb;
     $display("FIGURE frame_cycles %0d", last_result_cycle[0] - first_accept_cycle[0] + 1);
     $display("FIGURE frame_samples %0d", 2 * frame_beats[0]);
     $display("FIGURE end_of_frame_cycles %0d", last_result_cycle[0] - last_accept_cycle[0]);
+  endtask
+
+  // the end of frame up to the output is a fixed schedule, so the first result beat is offered at the same
+  // distance from the last sample beat in both frames, whatever the receiver does
+  task automatic run_results();
+    int offset;
+    power_up();
+    check_ready_hold = 1'b1;
+    result_ready_force = 1;
+    fork
+      play_case("cubic");
+      begin
+        while (!frame_done[0])
+          @(negedge clk);
+        offset = first_offer_cycle[0] - last_accept_cycle[0];
+        $display("first result beat offered %0d cycles after the last sample beat", offset);
+        result_ready_force = -1;
+        result_ready_waits = 1'b1;
+        result_ready_pct = 60;
+        while (!last_beat_seen[1])
+          @(negedge clk);
+        while (!first_offer_seen[1] && cycle <= last_accept_cycle[1] + offset)
+          @(negedge clk);
+        if (!first_offer_seen[1])
+          fatal($sformatf("no result beat offered %0d cycles after the last sample beat, with result_ready low", offset));
+        else if (first_offer_cycle[1] - last_accept_cycle[1] != offset)
+          fail($sformatf("first result beat offered %0d cycles after the last sample beat, %0d in the frame before",
+                         first_offer_cycle[1] - last_accept_cycle[1], offset));
+      end
+    join
+    check_ready_hold = 1'b0;
   endtask
 
   // read-only registers while frames run
@@ -1464,6 +1507,7 @@ module pamlico_cmp_tb;
       "reset_cfg": run_reset_cfg();
       "reset_min": run_reset_min();
       "ref_bus": run_ref_bus();
+      "results": run_results();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
