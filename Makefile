@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth synth-report floorplan place timing-place image check-floorplan ci-checks early ci-place cts route gds clean-flow
+.PHONY: synth synth-report floorplan place timing-place image check-floorplan ci-checks early ci-place cts grt route finish clean-flow
 
 synth:
 	$(ORFS) synth
@@ -50,9 +50,18 @@ early: $(RESULTS)/3_place.odb
 ci-place: place
 	$(MAKE) ci-checks check-floorplan early
 
-cts route gds:
-	@echo "$@: not written yet; the flow stops after detailed placement" >&2
-	@false
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# fill, final report, GDS
+finish:
+	$(ORFS) finish
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/pamlico_cmp/$(FLOW_VARIANT) $(LOGS) $(REPORTS) \
@@ -69,3 +78,31 @@ bench-check:
 	signoff run signoff/pamlico_cmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci: model-check bench-check ci-place
+
+# sign-off: the whole flow from an empty build folder, the sign-off command, then the project's own checks of what
+# the command doesn't measure; -k runs every check and fails at the end if any failed
+.PHONY: signoff signoff-run scan-sim four-state uhd-frame routed-check clock-report views
+
+signoff: finish
+	$(MAKE) -k signoff-run scan-sim four-state uhd-frame routed-check clock-report
+
+signoff-run:
+	signoff run signoff/pamlico_cmp.toml -j $(NUM_CORES)
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.odb
+
+four-state:
+	python3 scripts/four_state_sim.py
+
+uhd-frame:
+	python3 scripts/uhd_frame.py
+
+# utilization of the routed design, SLVT share, pins, macros, layers and chains
+routed-check: $(RESULTS)/6_final.odb
+	openroad -no_init -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb flow/config.mk routed \
+	  | tee $(LOGS)/check_routed.log
+
+# insertion delay, skew at the port registers and the macros, and hold buffers, on the routed design
+clock-report: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report

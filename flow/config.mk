@@ -64,3 +64,4 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # routing layers: signals on M1 to M7, M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl

@@ -1,4 +1,4 @@
-# openroad -python -exit scripts/check_floorplan.py PLACED.odb flow/config.mk
+# openroad -python -exit scripts/check_floorplan.py DATABASE.odb flow/config.mk [routed]
 
 import re
 import sys
@@ -44,6 +44,7 @@ def overlaps(a, b):
 
 
 database_path, config_path = sys.argv[1], sys.argv[2]
+routed = sys.argv[3:] == ["routed"]
 config = settings(config_path)
 db = odb.dbDatabase.create()
 odb.read_db(db, database_path)
@@ -56,13 +57,19 @@ core_area = core.dx() / dbu * core.dy() / dbu
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
-# utilization: cells, taps and macros over the core; before the tree and repair it must not exceed the target
+# utilization: cells, taps and macros over the core; within one point of the target once routed, and not above
+# it before the tree and repair
 used = sum(inst.getMaster().getWidth() / dbu * inst.getMaster().getHeight() / dbu
            for inst in block.getInsts() if not inst.getMaster().isFiller())
 utilization = 100.0 * used / core_area
-report("utilization", utilization <= UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT,
-       f"{utilization:.1f}% of a {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um core, "
-       f"target {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} point after routing")
+if routed:
+    within = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+else:
+    within = utilization <= UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+report("utilization", within,
+       f"{utilization:.2f}% of a {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um core "
+       f"({'routed' if routed else 'before routing'}), target {UTILIZATION_PCT:.0f}% within "
+       f"{UTILIZATION_TOLERANCE_PCT:.0f} point after routing")
 report("aspect ratio", abs(core.dx() / core.dy() - 1.3) <= 0.05, f"{core.dx() / core.dy():.3f}, planned 1.3")
 
 # threshold voltage mix
@@ -167,6 +174,21 @@ def source(net):
     return None
 
 
+def scan_loads(net, depth=0):
+    """The SI pins behind a net, through the hold buffers that repair may have added."""
+    found = []
+    for term in net.getITerms():
+        if not term.isInputSignal():
+            continue
+        if term.getMTerm().getName() == "SI":
+            found.append(term)
+        elif depth < 8 and re.match(r"(BUF|HB)", term.getInst().getMaster().getName()):
+            output = next((pin.getNet() for pin in term.getInst().getITerms() if pin.isOutputSignal()), None)
+            if output is not None:
+                found.extend(scan_loads(output, depth + 1))
+    return found
+
+
 stitched = [inst for inst in flops if source(inst.findITerm("SI").getNet()) != inst.getName()]
 if not stitched:
     print("NOT CHECKED scan chains: the chains are not stitched yet (every SI takes its own QN)")
@@ -178,7 +200,7 @@ else:
         length = 0
         seen = set()
         while net is not None:
-            loads = [term for term in net.getITerms() if term.getMTerm().getName() == "SI"]
+            loads = scan_loads(net)
             if len(loads) != 1 or loads[0].getInst().getName() in seen:
                 break
             seen.add(loads[0].getInst().getName())

@@ -1,0 +1,106 @@
+# clock tree figures of a built tree, one corner at a time: insertion delay and skew at the registers, at the
+# registers on port paths and at the macros' clock pins, and the hold buffers that repair added
+# run through the flow: make clock-report (REPORT_STAGE defaults to 6_final)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+} else {
+  set stage 6_final
+}
+load_design $stage.odb $stage.sdc
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted ($stage.spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+puts "clock report on $stage, parasitics $parasitics"
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double -strict $value]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc spread {name pins} {
+  if {![llength $pins]} {
+    error "$name: no clock pins found"
+  }
+  set values {}
+  foreach pin $pins {
+    lappend values [arrival $pin]
+  }
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  puts [format "  %-34s %6d pins  insertion min %7.1f mean %7.1f max %7.1f ps  skew %6.1f ps  from mean %+6.1f %+6.1f ps" \
+    $name [llength $values] $low $mean $high [expr {$high - $low}] [expr {$low - $mean}] [expr {$high - $mean}]]
+  return [list $mean $low $high]
+}
+
+# registers that launch to an output port or capture from an input port of the clock
+proc port_register_clock_pins {clock} {
+  set found {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    lappend inputs $port
+  }
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $cell]} {
+      dict set found $cell [dict get $registers $cell]
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $cell]} {
+      dict set found $cell [dict get $registers $cell]
+    }
+  }
+  return [dict values $found]
+}
+
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins [get_pins [$inst getName]/clk]
+  }
+}
+
+foreach corner {slow fast} {
+  sta::set_cmd_corner [sta::find_corner $corner]
+  puts "corner $corner"
+  foreach clock {clk cfg_clk} {
+    spread "$clock registers" [all_registers -clock $clock -clock_pins -edge_triggered]
+    spread "$clock registers on port paths" [port_register_clock_pins $clock]
+  }
+  spread "bank macro clock pins" $macro_pins
+}
+
+# hold buffers: repair names them hold*
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts "hold buffers: $hold_buffers"
+report_clock_skew -clock clk
+report_clock_skew -clock cfg_clk
