@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth synth-report floorplan place timing-place image check-floorplan ci-checks early ci-place cts grt route finish clean-flow
+.PHONY: synth synth-report floorplan place timing-place image check-floorplan ci-checks early ci-place cts grt route finish congestion-image clean-flow
 
 synth:
 	$(ORFS) synth
@@ -31,8 +31,13 @@ place:
 timing-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_place.tcl RUN_LOG_NAME_STEM=timing_place
 
-image: $(RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=3_place
+IMAGE_STAGE ?= 3_place
+image: $(RESULTS)/$(IMAGE_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image_$(IMAGE_STAGE) IMAGE_STAGE=$(IMAGE_STAGE)
+
+# routing congestion after global route, from the map that the global-route hook dumps
+congestion-image: $(RESULTS)/5_1_grt.odb
+	$(PYTHON_EXE) flow/heatmap_image.py $(REPORTS)/congestion_map.csv $(REPORTS)/congestion_map.png
 
 check-floorplan: $(RESULTS)/3_place.odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk | tee $(LOGS)/check_floorplan.log
@@ -75,9 +80,11 @@ model-check:
 	python3 model/gen_cases.py --check
 
 bench-check:
-	signoff run signoff/pamlico_cmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/pamlico_cmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
-ci: model-check bench-check ci-place
+# the bench checks and the flow run side by side, within the machine's 15 threads
+ci:
+	$(MAKE) -j 3 model-check bench-check ci-place NUM_CORES=8
 
 # sign-off: the whole flow from an empty build folder, the sign-off command, then the project's own checks of what
 # the command doesn't measure; -k runs every check and fails at the end if any failed

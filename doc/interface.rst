@@ -17,8 +17,10 @@ Ports
 -----
 
 The budget is the share of the clock period that is spent outside the block,
-applied as input or output delay in mode ``func``. The scan ports have their
-budget in mode ``shift`` only. Every input is driven by BUFx2_ASAP7_75t_R and
+applied as input or output delay in mode ``func``. Mode ``shift`` keeps the
+same fractions of its 10 ns clock. The scan ports have half of their clock's
+period in both modes, because in ``func`` the scan inputs still reach the scan
+multiplexers and each scan output follows the last flip-flop of its chain. Every input is driven by BUFx2_ASAP7_75t_R and
 every output drives 10 fF.
 
 .. list-table::

@@ -331,8 +331,10 @@ core                  ``clk``     888.8 ps         everything but the cfg half o
 configuration         ``cfg_clk`` 4.0 ns           register port handshake
 ====================  ==========  ===============  ==================================
 
-In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The clocks
-are asynchronous to each other. The only crossing is the register port's
+In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The
+functional ports keep their ``func`` budgets in ``shift``, taken as the same
+fractions of the 10 ns clock. The clocks are asynchronous to each other.
+The only crossing is the register port's
 request/acknowledge handshake: a request toggle and an acknowledge toggle,
 each through a two-stage synchronizer, with the request's fields and the read
 data held stable while they cross.
@@ -424,6 +426,84 @@ flip-flops, balanced within 5%, and chain 15 holds the ``cfg_clk``
 flip-flops. Chains are stitched by location after global placement, invert
 through the QN output of SDFH, and never end on a synchronizer's first stage.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+
+Clock tree
+----------
+
+The ``clk`` tree is built by OpenROAD's TritonCTS from the centre of the
+block, with BUFx12_ASAP7_75t_L as its only buffer. Its sinks are about 19,810
+flip-flops and the 12 clock gates (synthesis at commit 7e4ecac). A flip-flop's
+clock pin takes 0.49 fF at the typical corner, 9.7 pF over the whole tree.
+
+The buffer follows from the slew limit. Sign-off holds the slew at every
+clock pin to 60 ps at the typical corner. With 40 ps at its input,
+BUFx12_ASAP7_75t_L reaches 50 ps at 62 fF of load, which leaves 10 ps for
+the leaf wire. At 0.49 fF of pin and about 0.3 fF of leaf wire for each
+flip-flop, one leaf buffer drives about 80 flip-flops, and the tree needs
+about 250 leaf buffers. BUFx4_ASAP7_75t_L reaches 50 ps at 24 fF, which
+allows about 30 flip-flops a leaf and some 660 leaf buffers. The larger
+buffer also keeps the skew small. Between 46 and 92 fF its delay rises by
+0.26 ps for each fF of load, against 0.84 ps for BUFx4_ASAP7_75t_L, so a leaf
+loaded 20 fF above the others arrives 5 ps late rather than 17 ps. Sign-off
+holds the registers on port paths within 5% of the period (44.4 ps) or 30 ps
+of the mean clock arrival, and the tree is built for the tighter figure of
+30 ps. The leaf loads and counts are plan figures until the tree is built.
+
+The flow estimates clock wires at M5's 19 ohm/um instead of the platform's
+51 ohm/um, because the trunks run on M5 and above (M6 and M7 have 12 and
+13 ohm/um). At 51 ohm/um a 50 um trunk segment would seem to take 9 ps
+instead of 4 ps, and the builder would add buffers that the trunk does not
+need.
+
+The clock pins of the eight banks are taken off the clock net before the
+tree is built and connected after it to the leaf net of their own clock's
+register tree that is driven from nearest the pin. Each bank is then clocked
+together with the flip-flops of its channel that write and read it, rather
+than ahead of them through a branch of its own. A bank's clock pin adds 25 fF
+to its leaf net, which must still meet the slew limit.
+
+The constraints are read again once the tree is built, so that the port
+budgets count from the mean clock arrival at the registers. Setup and hold
+are then repaired, hold at the SS and FF corners with a margin of 10 ps.
+
+The ``cfg_clk`` tree is local to the east edge. It serves the 80 or so
+flip-flops of the register port's configuration half and its synchronizers,
+which stand beside the east pins. It is not balanced against ``clk``,
+because the two clocks are asynchronous.
+
+Scan chains
+-----------
+
+Every DFFHQN of the netlist is swapped for the SDFH of the same drive and
+threshold voltage after the floorplan, and the chains described under Scan
+above are stitched by location after global placement. The ``clk``
+flip-flops are cut by height into 15 horizontal bands of equal count, one for
+each of chains 0 to 14, about 1,320 flip-flops each at the present count (a
+plan figure). Each band is walked as a serpentine of four sub-rows, east to
+west and back, so that its chain starts and ends at the east edge, where
+``scan_in`` and ``scan_out`` are. Chain 15 holds the ``cfg_clk`` flip-flops
+beside the east pins, walked in two sub-rows.
+
+Each SDFH takes the QN of the flip-flop before it at its scan input, and
+``scan_out`` is driven from the last QN, so a value is inverted once at every
+flip-flop. A chain of odd length returns ``scan_in`` inverted. Each chain's
+order is written beside the database for the scan shift simulation.
+
+The flow's constraints leave ``scan_en`` free, so that the shift paths
+between scan flip-flops are timed at the functional clock and get hold
+repair. Setup from ``scan_en`` is not repaired at the functional period,
+because it settles within the 10 ns shift clock. Sign-off holds ``scan_en``
+by case analysis, at 0 in ``func`` and at 1 in ``shift``.
+
+Routing
+-------
+
+Signal and clock nets are routed on M2 to M7. M8 and M9 carry only the power
+grid, whose M9 straps are the block's supply pins (Pamlico-CMP integration
+notes, Supplies). Global routing must end with no overflow before detailed
+routing starts. After detailed routing every row is filled with the kit's
+filler cells, and the GDS is streamed by KLayout with the platform's layer
+map.
 
 Module boundaries
 -----------------

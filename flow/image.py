@@ -21,9 +21,12 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 
-# cell outlines, regions, pins and the M8 and M9 mesh; the signal wires are left out
+# cell outlines, regions, pins and the M8 and M9 mesh
 shown = {"OUTLINE": 0x404040, "REGIONS": 0xff8000, "M4.PIN": 0xd00000, "M5.PIN": 0xd00000, "M6.PIN": 0xd00000,
          "M7.PIN": 0xd00000, "M8": 0xa0c0ff, "M9": 0xa0e0a0}
+# a routed database also shows the signal wires of M2 to M7
+if "route" in definition or "final" in definition:
+    shown.update({"M2": 0xc0c0c0, "M3": 0xb0b0e0, "M4": 0xe0b0b0, "M5": 0xb0d0b0, "M6": 0xe0d0a0, "M7": 0xd0a0d0})
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
