@@ -94,10 +94,10 @@ signoff: finish
 	$(MAKE) -k signoff-run scan-sim four-state uhd-frame routed-check clock-report
 
 signoff-run:
-	signoff run signoff/pamlico_cmp.toml -j $(NUM_CORES)
+	signoff run signoff/pamlico_cmp.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
 
-scan-sim:
-	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.odb
+scan-sim: $(RESULTS)/6_final.odb
+	python3 scripts/scan_shift_sim.py --odb $<
 
 four-state:
 	python3 scripts/four_state_sim.py
@@ -111,5 +111,7 @@ routed-check: $(RESULTS)/6_final.odb
 	  | tee $(LOGS)/check_routed.log
 
 # insertion delay, skew at the port registers and the macros, and hold buffers, on the routed design
-clock-report: $(RESULTS)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+REPORT_STAGE ?= 6_final
+clock-report: $(RESULTS)/$(REPORT_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE) \
+	  REPORT_STAGE=$(REPORT_STAGE)

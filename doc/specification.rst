@@ -323,13 +323,13 @@ the row. With ``ce_in`` low nothing changes.
 Clocks, resets and modes
 ------------------------
 
-====================  ==========  ===============  ==================================
-clock                 port        period (func)    domain
-====================  ==========  ===============  ==================================
-core                  ``clk``     888.8 ps         everything but the cfg half of the
-                                                   register port's handshake
-configuration         ``cfg_clk`` 4.0 ns           register port handshake
-====================  ==========  ===============  ==================================
+====================  ============  ===============  ==================================
+clock                 port          period (func)    domain
+====================  ============  ===============  ==================================
+core                  ``clk``       888.8 ps         everything but the cfg half of the
+                                                     register port's handshake
+configuration         ``cfg_clk``   4.0 ns           register port handshake
+====================  ============  ===============  ==================================
 
 In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The
 functional ports keep their ``func`` budgets in ``shift``, taken as the same

@@ -182,7 +182,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
-    lappend names "\"[$inst getName]\""
+    lappend names "\"[string map {\\ \\\\ \" \\\"} [$inst getName]]\""
   }
 
   # scan output: a port buffer driven from the last QN, in place of the RTL's tie
