@@ -9,7 +9,8 @@ the north and leaves on the south. The block is handed off as GDS, LEF,
 Liberty models at the slow and fast corners, the netlist with SPEF, and the
 SDC of each mode.
 Those views are not built yet. The figures below come from the flow settings
-and from the floorplan database built at commit 7e4ecac.
+and from the floorplan database of the frozen outline, built at commit 4ffc649
+from the RTL as it stands at commit 7e4ecac.
 
 Outline
 -------
@@ -17,14 +18,14 @@ Outline
 =====================  ================================================
 item                   value
 =====================  ================================================
-die                    318.06 x 245.16 um (77,976 um²), origin at (0, 0)
-core                   1.08 to 316.98 um in x, 1.08 to 244.08 um in y
-core size              315.90 x 243.00 um, 1.30 to 1
-rows                   900 rows of 5,850 sites (0.108 x 0.27 um)
+die                    306.828 x 236.52 um (72,571 um²), origin at (0, 0)
+core                   1.08 to 305.748 um in x, 1.08 to 235.44 um in y
+core size              304.668 x 234.36 um, 1.30 to 1
+rows                   868 rows of 5,642 sites (0.054 x 0.27 um)
 =====================  ================================================
 
-The outline is not frozen yet. It is fixed at RTL freeze from the routed area
-of the first full pass, and until then it can change with the netlist.
+The outline was frozen with the RTL and will not change. Its derivation is
+given in Pamlico-CMP specification, RTL freeze and outline.
 
 The block uses every layer from M1 to M9 inside its outline, with signals on
 M2 to M7 and its power grid on M1, M2 and M5 to M9. Chip wiring can therefore
@@ -41,13 +42,13 @@ lower left corner.
 =====  ======  ====================  =================================  =============================================
 edge   pins    layers                span                               ports
 =====  ======  ====================  =================================  =============================================
-west   113     M4, M6, 0.576 um      y 91.21 to 155.72 um               sample port, ``clk`` and ``rst_n`` in the
-                                                                        middle (y 122.90 and 122.32 um)
-east   175     M4, M6, 0.576 um      y 72.49 to 172.72 um               result port at the top, register port with
+west   113     M4, M6, 0.576 um      y 86.89 to 151.40 um               sample port, ``clk`` and ``rst_n`` in the
+                                                                        middle (y 118.54 and 118.00 um)
+east   175     M4, M6, 0.576 um      y 68.17 to 168.40 um               result port at the top, register port with
                                                                         ``cfg_clk`` and ``cfg_rst_n`` in the middle
-                                                                        (y 134.10 and 133.55 um), scan at the bottom
-north  289     M5, M7, two tracks    x 149.90 to 168.21 um              ``ref_in_valid``, ``ref_in_data``
-south  289     M5, M7, two tracks    x 149.90 to 168.21 um              ``ref_out_valid``, ``ref_out_data``
+                                                                        (y 129.81 and 129.23 um), scan at the bottom
+north  289     M5, M7, two tracks    x 144.27 to 162.58 um              ``ref_in_valid``, ``ref_in_data``
+south  289     M5, M7, two tracks    x 144.27 to 162.58 um              ``ref_out_valid``, ``ref_out_data``
 =====  ======  ====================  =================================  =============================================
 
 The west and east pins lie in the middle band between the two macro rows.
@@ -62,14 +63,16 @@ Supplies
 
 The block has one supply domain, ``VDD`` and ``VSS``, with no power
 switches and no other rail. Its supply pins are the M9 straps of its grid.
-They run north to south over the full core height and are 1.6 um wide, 15
-for each net, in pairs on a pitch of 21.6 um:
+They run north to south over the full core height and are 1.6 um wide, in
+pairs on a pitch of 21.6 um. There are 15 for ``VSS`` and 14 for ``VDD``,
+because the ``VDD`` strap of the last pair at the east edge would lie outside
+the die:
 
 ====  ===============================  =======================
 net   strap centres (x, um)            strap extent (y, um)
 ====  ===============================  =======================
-VSS   3.08 + 21.6 k, k = 0 to 14       1.07 to 244.09
-VDD   6.28 + 21.6 k, k = 0 to 14       1.07 to 244.68
+VSS   3.08 + 21.6 k, k = 0 to 14       1.07 to 235.45
+VDD   6.28 + 21.6 k, k = 0 to 13       1.07 to 235.45
 ====  ===============================  =======================
 
 Below them the grid has M8 straps of the same width and pitch running east
@@ -91,19 +94,21 @@ Each bump lands on a 16 um square pad.
 The block is placed on the chip's bump grid so that, in block coordinates,
 the bumps lie at
 
-* ``VDD``: (9.03 + 50 i, 10.08 + 50 j) um, i = 0 to 6, j = 0 to 4 (35 bumps)
-* ``VSS``: (34.03 + 50 i, 35.08 + 50 j) um, i = 0 to 5, j = 0 to 4 (30 bumps)
+* ``VDD``: (9.03 + 50 i, 10.08 + 50 j) um, i = 0 to 5, j = 0 to 4 (30 bumps)
+* ``VSS``: (34.03 + 50 i, 35.08 + 50 j) um, i = 0 to 5, j = 0 to 3 (24 bumps)
 
-Every pad lies inside the die. A pad connects to each M9 strap of its own net
+Every pad lies inside the die. A pad connects to the M9 strap of its own net
 that it overlaps. The bump pitch is not a multiple of the strap pitch, so 5
-of the 35 ``VDD`` pads and 5 of the 30 ``VSS`` pads fall between two straps
-of their net, and the chip's pad layer must carry each of those to the
-nearer strap, which lies within 1 um of the pad's edge.
+of the 30 ``VDD`` pads (the column at x 59.03 um) and 4 of the 24 ``VSS``
+pads (the column at x 34.03 um) fall between two straps of their net, and the
+chip's pad layer must carry each of those to the nearer strap, which lies
+within 1 um of the pad's edge.
 
-Sign-off feeds each rail at points on those straps, every 4 um over the
-pad's 16 um, in the ``[power]`` table of the sign-off configuration. The
-points are generated by scripts/bump_sources.py from the pattern above and
-the flow's core area and strap settings. A different placement of the block
+Sign-off feeds each rail at five points for each pad, every 4 um over the
+pad's 16 um on the strap that the pad feeds, which gives 150 points for
+``VDD`` and 120 for ``VSS``. They stand in the ``[power]`` table of the
+sign-off configuration and are generated by scripts/bump_sources.py from the
+pattern above and the flow's die area, core area and strap settings. A different placement of the block
 on the bump grid changes the first bump of each rail in that script, and the
 points must then be generated again.
 

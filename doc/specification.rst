@@ -427,6 +427,37 @@ flip-flops. Chains are stitched by location after global placement, invert
 through the QN output of SDFH, and never end on a synchronizer's first stage.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen as it stands at commit 7e4ecac. A later change to it needs
+a reason from a report, a review or a failing test. The outline was fixed at
+the freeze and does not change after it:
+
+=========================  ==========================================
+item                       value
+=========================  ==========================================
+die width                  306.828 um
+die height                 236.52 um
+die area                   72,571 um² (``die_area_um2``)
+core width                 304.668 um, from x = 1.08 um
+core height                234.36 um (868 rows), from y = 1.08 um
+aspect ratio               1.3 (core width over core height)
+utilization                45% within one point, on the routed design
+=========================  ==========================================
+
+Utilization is the area of the routed design's cells, taps and macros over
+the core area. The core was sized from run 04, which went through the clock
+tree on the trial outline (die 318.06 x 245.16 um, core 315.90 x
+243.00 um). After the clock tree its cells, taps and macros took
+32,003 um², 41.7% of that core. With about 1% more for repair at global
+routing, 45% calls for a core of about 71,800 um² at 1.3 to 1. The height is
+rounded to 868 rows, a count of 4 modulo 16 that keeps the top core edge on
+the M4 track grid of the bank pins, so the north banks stand flush with it.
+The width is 1.3 times that height. The core then holds 71,402 um², on which
+run 04's area plus 1% gives 45.3%. The die adds 1.08 um on every side. The
+sign-off configuration holds ``die_area_um2`` between 72,570 and 72,571.
+
 Clock tree
 ----------
 
@@ -488,6 +519,15 @@ Each SDFH takes the QN of the flip-flop before it at its scan input, and
 ``scan_out`` is driven from the last QN, so a value is inverted once at every
 flip-flop. A chain of odd length returns ``scan_in`` inverted. Each chain's
 order is written beside the database for the scan shift simulation.
+
+The scan shift simulation runs the netlist of the database with ``scan_en``
+held at 1 and every other input at 0, so both resets stay asserted, and both
+clocks at 10 ns. A pseudo-random pattern is shifted into every chain for as
+many edges as the longest chain has flip-flops, plus 64. A chain passes when
+each ``scan_out`` bit equals the bit applied as many edges earlier as the
+chain is long, inverted when that length is odd, and when over the last 32
+edges the QN of each of its flip-flops holds the bit that its position in the
+chain order calls for.
 
 The flow's constraints leave ``scan_en`` free, so that the shift paths
 between scan flip-flops are timed at the functional clock and get hold
