@@ -31,7 +31,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan, frozen with the RTL: 2821 sites by 868 rows from a corner on the 0.108 x 0.27 um grid, sized from
+# floorplan, frozen with the RTL: 5642 sites by 868 rows from a corner on the 0.054 x 0.27 um grid, sized from
 # run 04's cell area after the clock tree for 45% routed utilization; a row count of 4 modulo 16 keeps the top
 # core edge on the M4 track grid of the macro pins, so the north macros stand flush with it
 export DIE_AREA = 0 0 306.828 236.52

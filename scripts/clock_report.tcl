@@ -11,9 +11,7 @@ if {[info exists ::env(REPORT_STAGE)]} {
 load_design $stage.odb $stage.sdc
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
   set parasitics "extracted ($stage.spef)"
 } else {
   estimate_parasitics -placement
@@ -23,8 +21,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 puts "clock report on $stage, parasitics $parasitics"
 
+# late arrivals at the slow corner, early ones at the fast corner
 proc arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
+  set value [get_property $pin $::arrival_property]
   if {$value eq "" || ![string is double -strict $value]} {
     error "no clock arrival at [get_full_name $pin]"
   }
@@ -52,23 +51,17 @@ proc spread {name pins} {
   return [list $mean $low $high]
 }
 
-# registers that launch to an output port or capture from an input port of the clock
+# registers that capture from or launch to a functional port with a budget; the scan ports reach every flip-flop
 proc port_register_clock_pins {clock} {
-  set found {}
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    lappend inputs $port
-  }
+  set inputs [get_ports {sample_valid sample_last sample_data[*] result_ready ref_in_* reg_req reg_write reg_addr[*]
+    reg_wdata[*]}]
+  set outputs [get_ports {sample_ready result_valid result_last result_data[*] ref_out_* reg_ack reg_rdata[*]}]
+  set registers {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
   }
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $registers $cell]} {
-      dict set found $cell [dict get $registers $cell]
-    }
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  set found {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     set cell [get_full_name [get_cells -of_objects $pin]]
     if {[dict exists $registers $cell]} {
       dict set found $cell [dict get $registers $cell]
@@ -84,9 +77,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-foreach corner {slow fast} {
-  sta::set_cmd_corner [sta::find_corner $corner]
-  puts "corner $corner"
+foreach {corner ::arrival_property} {slow arrival_max_rise fast arrival_min_rise} {
+  puts "corner $corner ($::arrival_property)"
   foreach clock {clk cfg_clk} {
     spread "$clock registers" [all_registers -clock $clock -clock_pins -edge_triggered]
     spread "$clock registers on port paths" [port_register_clock_pins $clock]
@@ -102,5 +94,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "hold buffers: $hold_buffers"
-report_clock_skew -clock clk
-report_clock_skew -clock cfg_clk
+report_clock_skew
