@@ -1,23 +1,30 @@
 Runs
 ====
 
-Every run is taken at 888.8 ps with the project's constraints. Slack is the
-project's placed timing (``make timing-place``: SS corner, 5% derates, 27 ps
-setup uncertainty, placement parasitics, ideal clocks). Area is the synthesized
-cell area with the eight macros (12,450 um²).
+Every run is taken at 888.8 ps with the project's constraints. Up to run 03,
+slack is the project's placed timing (``make timing-place``: SS corner, 5%
+derates, 27 ps setup uncertainty, placement parasitics, ideal clocks). From
+run 04 on it is the flow's own figure at the last stage reached (after the
+tree with propagated clocks, at global route with its parasitics). Hold is
+read against the flow's 10 ps margin. Area is the synthesized cell area with
+the eight macros (12,450 um²).
 
-=====  ===========  =========  =============  ========  ========  ========  ========  ======  ===========  ================
-run    RTL          P          stage reached  WNS (ps)  TNS (ps)  hold WS   overflow  DRC     cells        area (um²)
-=====  ===========  =========  =============  ========  ========  ========  ========  ======  ===========  ================
-01     before       7          detailed       -153.1    -2955.5   +0.3      not run   not run 157,213      31,800
-       35d1a0c                 placement
-02     35d1a0c      4          detailed       -66.9     -1236.7   +2.4      not run   not run 130,957      28,744
-                               placement
-03     bfe2aba      4          detailed       -0.2      -0.2      +3.6      not run   not run 131,720      28,778
-                               placement
-=====  ===========  =========  =============  ========  ========  ========  ========  ======  ===========  ================
+=====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
+run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DRC      cells    area (um²)
+=====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
+01     before     7   detailed       -153.1    -2955.5   +0.3       not run   not run  157,213  31,800
+       35d1a0c        placement
+02     35d1a0c    4   detailed       -66.9     -1236.7   +2.4       not run   not run  130,957  28,744
+                      placement
+03     bfe2aba    4   detailed       -0.2      -0.2      +3.6       not run   not run  131,720  28,778
+                      placement
+04     7e4ecac    4   global route,  +0.53     0.0       +8 before  0         not run  131,795  28,787
+                      detailed                           repair
+                      route stopped
+05     7e4ecac    4   see record     see       see       see        see       see      131,795  28,787
+                                     record    record    record     record    record
+=====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
-Hold WS is the flow's own figure after detailed placement, before the clock
-tree, so it says little yet. Global routing, detailed routing and DRC have not
-been run. Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_ and
-`02 P = 4 <02_p4.rst>`_, `03 registered reopen <03_reopen.rst>`_.
+Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
+<02_p4.rst>`_, `03 registered reopen <03_reopen.rst>`_, `04 first pass through
+the clock tree and global route <04_first_full_pass.rst>`_.
