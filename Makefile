@@ -35,9 +35,9 @@ IMAGE_STAGE ?= 3_place
 image: $(RESULTS)/$(IMAGE_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image_$(IMAGE_STAGE) IMAGE_STAGE=$(IMAGE_STAGE)
 
-# routing congestion after global route, from the map that the global-route hook dumps
+# routing congestion after global route, from the route guides and the tracks of the routed database
 congestion-image: $(RESULTS)/5_1_grt.odb
-	$(PYTHON_EXE) flow/heatmap_image.py $(REPORTS)/congestion_map.csv $(REPORTS)/congestion_map.png
+	$(OPENROAD) -python flow/congestion_map.py $(RESULTS)/5_1_grt.odb $(REPORTS)/congestion_map.png
 
 check-floorplan: $(RESULTS)/3_place.odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk | tee $(LOGS)/check_floorplan.log
@@ -115,3 +115,13 @@ REPORT_STAGE ?= 6_final
 clock-report: $(RESULTS)/$(REPORT_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE) \
 	  REPORT_STAGE=$(REPORT_STAGE)
+
+# hand-off views: LEF, Liberty at each corner from a session of its own, so that the fast view keeps fast delays,
+# then the netlist, parasitics, GDS and constraints beside them
+VIEWS := build/views
+views: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/pamlico_cmp.lef $(RESULTS)/pamlico_cmp_slow.lib $(RESULTS)/pamlico_cmp_fast.lib $(RESULTS)/6_final.v \
+	  $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds constraints/func.sdc constraints/shift.sdc $(VIEWS)/

@@ -361,6 +361,7 @@ module pamlico_cmp_tb;
   bit reference_last_known = 1'b0;
   int reference_steps = 0;
   int reference_beats = 0;
+  bit scan_en_last_step = 1'b0;
 
   always begin
     @(negedge clk);
@@ -380,10 +381,12 @@ module pamlico_cmp_tb;
       commit_requested = 1'b0;
 
     // reference bus: two stages, data held while invalid; scan shift moves every stage
-    if (scan_en) begin
+    // scan_en changes at the falling edge, so the rising edge just past shifted if it was high at the last step
+    if (scan_en || scan_en_last_step) begin
       reference_steps = 0;
       reference_last_known = 1'b0;
     end
+    scan_en_last_step = scan_en;
     if (reference_steps >= 2) begin
       if (ref_out_valid !== reference_valid_pipe[1])
         fail($sformatf("ref_out_valid is %b, ref_in_valid two cycles earlier was %b", ref_out_valid, reference_valid_pipe[1]));
