@@ -21,10 +21,13 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
 04     7e4ecac    4   global route,  +0.53     0.0       +8 before  0         not run  131,795  28,787
                       detailed                           repair
                       route stopped
-05     7e4ecac    4   see record     see       see       see        see       see      131,795  28,787
-                                     record    record    record     record    record
+05     7e4ecac    4   global route,  +0.10     0.0       met        0         45,365   131,795  28,787
+                      detailed                                     after 1st
+                      route not                                    iteration
+                      finished
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
 <02_p4.rst>`_, `03 registered reopen <03_reopen.rst>`_, `04 first pass through
-the clock tree and global route <04_first_full_pass.rst>`_.
+the clock tree and global route <04_first_full_pass.rst>`_, `05 frozen outline
+through global route <05_frozen_outline.rst>`_.
