@@ -22,9 +22,9 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       detailed                           repair
                       route stopped
 05     7e4ecac    4   global route,  +0.10     0.0       met        0         45,365   131,795  28,787
-                      detailed                                     after 1st
-                      route not                                    iteration
-                      finished
+                      detailed                                                after
+                      route not                                               first
+                      finished                                                pass
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
