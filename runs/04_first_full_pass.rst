@@ -44,9 +44,11 @@ parasitics; late arrivals at SS, early at FF)::
 The macros' clock pins were hung on leaf nets 22.6 to 25.0 um from their
 pins, and arrive within the registers' spread. Hold repair after the tree
 reported 11,686 hold buffers inserted (``RSZ-0032``), 6,390 of which are still
-in the database under their ``hold`` names. Most sit on scan shift paths
-between flip-flops of different clock gates: the worst hold path before repair
-was -46.5 ps into ``bank[3].bank_update/transport_row[0]/SI``.
+in the database under their ``hold`` names. The worst hold path before repair
+was a scan shift path, -46.5 ps into
+``bank[3].bank_update/transport_row[0]/SI``. In run 05's database after
+global route, 3,868 of the 7,457 buffers named ``hold*`` feed only scan
+inputs (a one-off odb query); this run's were not counted that way.
 
 Global routing ended with no overflow and 16.1% of the routing resources in
 use (M2 30.9%, M3 26.8%, M4 17.5%, M5 8.1%, M6 2.8%, M7 1.4%), and
