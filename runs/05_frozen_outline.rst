@@ -32,7 +32,10 @@ utilization                     42.67%      not read    45% (flow's
 
 The floorplan check passed on the placed database: 42.67% utilization,
 SLVT 15.3% of cells, macros, keep-outs, pins, layers and the 16 chains
-(1,320 or 1,321, and 80).
+(1,320 or 1,321, and 80). The scan shift simulation passed on it for all 16
+chains (``python3 scripts/scan_shift_sim.py --odb .../frozen/3_place.odb``,
+225 s), and ``signoff run --early`` on it passed lock, placement, sdc,
+constrained and exceptions.
 
 Global routing ended with no overflow::
 
@@ -70,3 +73,13 @@ Each later iteration took about half an hour, so the run could not reach a
 routed database, the GDS or a sign-off run within this working session. Not
 run: fill, the final report, GDS, the whole sign-off run, the scan shift
 simulation and the clock report on the routed design.
+
+Next
+----
+
+Global routing left M2 at 31% and M5 to M7 nearly empty, while detailed
+routing's markers are mostly on M2. A higher global-route adjustment on M2
+(and M3) should move wires up before detailed routing, and ordering each scan
+band by clock gate should remove most of the 3,868 hold buffers that feed only
+scan inputs and take M2 access around them. Both change the routed area, so
+the routed utilization has to be read again against the frozen outline.
