@@ -65,4 +65,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # routing layers: signals on M1 to M7, M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# less of M2 and M3 for the global router (run 06)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl

@@ -25,9 +25,14 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       detailed                                                after
                       route not                                               first
                       finished                                                pass
+06     7e4ecac    4   global route,  -0.25     -0.25     met        0         36,669   131,795  28,787
+                      detailed                                                after
+                      route not                                               first
+                      finished                                                pass
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
 <02_p4.rst>`_, `03 registered reopen <03_reopen.rst>`_, `04 first pass through
 the clock tree and global route <04_first_full_pass.rst>`_, `05 frozen outline
-through global route <05_frozen_outline.rst>`_.
+through global route <05_frozen_outline.rst>`_, `06 less M2 for the global
+router <06_m2_adjustment.rst>`_.
