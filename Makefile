@@ -9,8 +9,9 @@ REPORTS := $(WORK_HOME)/reports/asap7/pamlico_cmp/$(FLOW_VARIANT)
 # DFFHQx4 has no scan twin, and the kit's SDF* and ICG* stay usable for the scan swap and the clock gates
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQNx1*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+# the flow's rules miss some of its side outputs (2_1_floorplan.sdc), so it runs serially
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: synth synth-report floorplan place timing-place image check-floorplan ci-checks early ci-place cts grt route finish congestion-image clean-flow
@@ -53,7 +54,7 @@ early: $(RESULTS)/3_place.odb
 
 # the checks read the placed database as it stands; ci-place builds it first
 ci-place: place
-	$(MAKE) ci-checks check-floorplan early
+	$(MAKE) -j 3 ci-checks check-floorplan early
 
 cts:
 	$(ORFS) cts
@@ -82,9 +83,11 @@ model-check:
 bench-check:
 	signoff run signoff/pamlico_cmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
-# the bench checks and the flow run side by side, within the machine's 15 threads
+# The bench checks and the flow run side by side, within the machine's 15 threads. CI places without the timing
+# and routability weighting, which take 15 of its minutes and change none of what its checks judge.
+CI_FLOW_ARGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci:
-	$(MAKE) -j 3 model-check bench-check ci-place NUM_CORES=8
+	$(MAKE) -j 3 model-check bench-check ci-place NUM_CORES=8 FLOW_VARIANT=ci FLOW_ARGS='$(CI_FLOW_ARGS)'
 
 # sign-off: the whole flow from an empty build folder, the sign-off command, then the project's own checks of what
 # the command doesn't measure; -k runs every check and fails at the end if any failed
