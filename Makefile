@@ -96,8 +96,9 @@ ci:
 signoff: finish
 	$(MAKE) -k signoff-run scan-sim four-state uhd-frame routed-check clock-report
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff-run:
-	signoff run signoff/pamlico_cmp.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
+	signoff run signoff/pamlico_cmp.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS)
 
 scan-sim: $(RESULTS)/6_final.odb
 	python3 scripts/scan_shift_sim.py --odb $<
@@ -128,3 +129,18 @@ views: finish
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/pamlico_cmp.lef $(RESULTS)/pamlico_cmp_slow.lib $(RESULTS)/pamlico_cmp_fast.lib $(RESULTS)/6_final.v \
 	  $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+
+# ECO round on FLOW_VARIANT's routed design: repair from extracted parasitics, route what changed, and write the
+# result as ECO_VARIANT's 6_1_fill, whose final report and GDS the flow then makes
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/pamlico_cmp/$(ECO_VARIANT)
+.PHONY: eco
+eco: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp -p $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS_DIR=$(ECO_RESULTS)
+	$(MAKE) eco-finish FLOW_VARIANT=$(ECO_VARIANT)
+
+eco-finish:
+	$(ORFS) do-6_report
+	$(ORFS) $(RESULTS)/6_final.gds
