@@ -141,6 +141,10 @@ eco: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS_DIR=$(ECO_RESULTS)
 	$(MAKE) eco-finish FLOW_VARIANT=$(ECO_VARIANT)
 
+# the flow's own rules would rebuild the stages before 6_1_fill, which this folder lacks, so the steps are named
 eco-finish:
 	$(ORFS) do-6_report
-	$(ORFS) $(RESULTS)/6_final.gds
+	$(ORFS) do-klayout_tech
+	$(ORFS) do-klayout
+	$(ORFS) do-gds-merged
+	cp $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds

@@ -4,8 +4,10 @@ Runs
 Every run is taken at 888.8 ps with the project's constraints. Up to run 03,
 slack is the project's placed timing (``make timing-place``: SS corner, 5%
 derates, 27 ps setup uncertainty, placement parasitics, ideal clocks). From
-run 04 on it is the flow's own figure at the last stage reached (after the
-tree with propagated clocks, at global route with its parasitics). Hold is
+run 04 to run 06 it is the flow's own figure at the last stage reached
+(after the tree with propagated clocks, at global route with its
+parasitics), and from run 07 on it is signoff's, on extracted parasitics,
+with hold as its worst corner. Hold is
 read against the flow's 10 ps margin. Area is the synthesized cell area with
 the eight macros (12,450 um²).
 
@@ -29,10 +31,13 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       detailed                                                after
                       route not                                               first
                       finished                                                pass
+07     7e4ecac    4   GDS, whole     -4.5      -4.6      -8.4      0         0        131,795  28,787
+                      sign-off run
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
 <02_p4.rst>`_, `03 registered reopen <03_reopen.rst>`_, `04 first pass through
 the clock tree and global route <04_first_full_pass.rst>`_, `05 frozen outline
 through global route <05_frozen_outline.rst>`_, `06 less M2 for the global
-router <06_m2_adjustment.rst>`_.
+router <06_m2_adjustment.rst>`_, `07 routed design and the first whole
+sign-off run <07_first_signoff.rst>`_.

@@ -148,11 +148,15 @@ for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
     wire = net.getWire()
-    if wire is not None:
-        for shape in wire.getShapes():
-            if shape.getTechLayer() is not None and shape.getTechLayer().getName() not in SIGNAL_LAYERS:
-                high.append(net.getName())
-                break
+    if wire is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while decoder.next() != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None and layer.getName() not in SIGNAL_LAYERS:
+            high.append(net.getName())
+            break
 report("signal layers", not high, f"{len(high)} signal nets above M7 {high[:5]}")
 
 # scan: every flip-flop a scan flip-flop; chains once stitched
