@@ -89,7 +89,9 @@ Not checked, or checked in part:
   (``dbWire`` has no ``getShapes``), after its utilization, Vt, macro and pin
   checks had passed. The step now decodes each wire, and its second run on
   the same database passed every item (``PASS signal layers: 0 signal nets
-  above M7``).
+  above M7``). A copy that allows only M1 to M6 failed on the same database
+  (``FAIL signal layers: 543 signal nets above M7``, the nets routed on M7),
+  so the step reads the wires.
 
-The misses stand in signoff/pending. The next step is an ECO round on this
-routed database (``make eco``).
+The misses stand in signoff/pending. The ECO round that followed on this
+routed database is run 08.

@@ -33,6 +33,10 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       finished                                                pass
 07     7e4ecac    4   GDS, whole     -4.5      -4.6      -8.4      0         0        131,795  28,787
                       sign-off run
+08     7e4ecac    4   ECO repair,    not run   not run   not run   not run   not run  131,795  28,787
+                      ECO route
+                      killed (out
+                      of memory)
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
@@ -40,4 +44,5 @@ Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
 the clock tree and global route <04_first_full_pass.rst>`_, `05 frozen outline
 through global route <05_frozen_outline.rst>`_, `06 less M2 for the global
 router <06_m2_adjustment.rst>`_, `07 routed design and the first whole
-sign-off run <07_first_signoff.rst>`_.
+sign-off run <07_first_signoff.rst>`_, `08 first ECO round, stopped by
+memory <08_first_eco.rst>`_.
