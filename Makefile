@@ -84,8 +84,9 @@ bench-check:
 	signoff run signoff/pamlico_cmp.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
 # The bench checks and the flow run side by side, within the machine's 15 threads. CI places without the timing
-# and routability weighting, which take 15 of its minutes and change none of what its checks judge.
-CI_FLOW_ARGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+# and routability weighting, the detailed placement optimizer and the stages' metric reports, which take about 20
+# of its minutes and change none of what its checks judge.
+CI_FLOW_ARGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 ENABLE_DPO=0 SKIP_REPORT_METRICS=1
 ci:
 	$(MAKE) -j 3 model-check bench-check ci-place NUM_CORES=8 FLOW_VARIANT=ci FLOW_ARGS='$(CI_FLOW_ARGS)'
 

@@ -99,8 +99,8 @@ run that covers the case.
        the trial core allows 20% growth, and the outline is fixed at RTL
        freeze from the first full pass. It was frozen from run 04's area
        after the clock tree (core 304.668 x 234.36 um).
-     - floorplan check in CI (run 05 placed: 42.67%); the routed figure is
-       not measured yet
+     - floorplan check in CI (run 05 placed: 42.67%) and the routed check
+       (run 07 routed: 44.87%)
    * - R11
      - With the regression fed by the mean unit, the end of frame takes
        about 18,300 cycles for every ``REGRESSION_PRODUCTS`` from 4 to 14,

@@ -119,8 +119,9 @@ The specification's limit of 3% static drop on each rail, with 3 mW taken
 for each bank, counts from these feed points on M9 down to the cells and the
 bank pins. The drop in the bumps, the package and the chip's pad layer is
 the chip's own and adds to the block's, so the chip's budget must allow for
-both. The block's drop has not been measured yet, because it needs the
-routed database and the workload's activity.
+both. On the first routed database (run 07) signoff read 1.57% on VDD and
+1.84% on VSS, at 72 mW on the workload at TT. The banks' power in that
+figure is only what their Liberty states, so it is an estimate.
 
 Clocks and resets
 -----------------
