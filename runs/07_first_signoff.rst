@@ -48,8 +48,12 @@ The shift mode gives the same misses. The hold miss at SS and TT starts at
 at SS), and ends at the first flip-flop of chain 14, which hangs on bank 3's
 gated branch and is clocked at 489 ps. The flow's hold repair ran on
 estimated wires before routing, and so did its slew repair. The slew misses
-are on loads of long nets that the extracted wires slow down, while the
-drivers' own slews stay within the limit.
+sit on two nets, read from the routed database: in the regression unit's
+feature stage an AND3x1 drives 21 loads, and in the solve sequencer's
+multiplier a BUFx10 that placement's repair inserted drives 82. Neither
+Liberty nor the flow's constraints limit fanout, so the repair had no
+reason to split either net, and at global route it counted the two nets as
+its only slew violations and added three buffers without clearing them.
 
 ==========================================  ==============================  =========
 figure                                      measured (run 07)               limit
