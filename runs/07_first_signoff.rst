@@ -52,8 +52,9 @@ sit on two nets, read from the routed database: in the regression unit's
 feature stage an AND3x1 drives 21 loads, and in the solve sequencer's
 multiplier a BUFx10 that placement's repair inserted drives 82. Neither
 Liberty nor the flow's constraints limit fanout, so the repair had no
-reason to split either net, and at global route it counted the two nets as
-its only slew violations and added three buffers without clearing them.
+reason to split either net. At global route it found two slew violations
+and added three buffers; which nets those were was not read, and the flow's
+report after routing still listed the first net's 21 loads.
 
 ==========================================  ==============================  =========
 figure                                      measured (run 07)               limit
