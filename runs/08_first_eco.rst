@@ -47,3 +47,28 @@ and to 49 GB before the process was killed, with no swap file in place::
 So an ECO's detailed route on this block needs as much memory as the first
 routing, and must run alone with a swap file, as run 07 did. The misses of
 run 07 stand in signoff/pending unchanged.
+
+Probe of the repair's parasitics
+--------------------------------
+
+A scratch session (not committed) then loaded the same database and
+extracted wires, and ran ``estimate_parasitics -global_routing``, which gives
+the resizer a source of its own, before repairing. The global-route estimate
+reads the design far more kindly than extraction::
+
+    worst slack max -4.5      extracted
+    worst slack min -16.2
+    worst slack max -0.3      global-route estimate
+    worst slack min 9.9
+
+So a repair on that estimate would not see the hold misses, though it does
+see the regression unit's slew net (347.8 ps at its loads). With a fanout
+limit of 32 set in the session, repair_design had buffered 1,092 nets with
+8,728 buffers (+2.3% area) after 142,000 of 146,670 nets, and was stopped
+after 40 minutes. A limit that low is far too broad for an ECO. It belongs in
+the flow's constraints at the next full run, with a value chosen from the
+fanout spread. The next ECO round should instead make targeted edits
+(delay cells at the few hold endpoints, a split or a larger driver on each
+slew net, a Vt swap on the setup path) and extract again in the same
+session before routing.
+
