@@ -65,7 +65,7 @@ So a repair on that estimate would not see the hold misses, though it does
 see the regression unit's slew net (347.8 ps at its loads). With a fanout
 limit of 32 set in the session, repair_design had buffered 1,092 nets with
 8,728 buffers (+2.3% area) after 142,000 of 146,670 nets, and was stopped
-after 40 minutes. A limit that low is far too broad for an ECO. It belongs in
+after about 35 minutes of it. A limit that low is far too broad for an ECO. It belongs in
 the flow's constraints at the next full run, with a value chosen from the
 fanout spread. The next ECO round should instead make targeted edits
 (delay cells at the few hold endpoints, a split or a larger driver on each
