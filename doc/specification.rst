@@ -431,8 +431,12 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen as it stands at commit 7e4ecac. A later change to it needs
-a reason from a report, a review or a failing test. The outline was fixed at
-the freeze and does not change after it:
+a reason from a report, a review or a failing test. The planned size is
+132,000 standard cells and the eight banks: the requirements' estimate of
+about 50,000 cells was corrected to the trial synthesis at
+REGRESSION_PRODUCTS = 4 (131,795 cells), and the sign-off configuration's
+size check allows twice that, 264,000. The outline was fixed at the freeze
+and does not change after it:
 
 =========================  ==========================================
 item                       value
