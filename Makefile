@@ -65,8 +65,17 @@ grt:
 route:
 	$(ORFS) route
 
-# fill, final report, GDS
+# Detailed routing grows to about 46 GB on this design, which the machine's 47 GB held only with swap (run 07).
+# Its threads add little of that (2 GB less at four than at eight), while glibc keeps the routing workers' freed
+# buffers (4.6 GB less at the same point with a fixed mmap threshold), so the router runs at six threads with
+# large blocks mapped and unmapped directly (run 09).
+ROUTE_CORES ?= 6
+ROUTE_ENV := MALLOC_MMAP_THRESHOLD_=131072
+
+# global route, detailed route at ROUTE_CORES, then fill, final report and GDS
 finish:
+	$(ORFS) grt
+	$(ROUTE_ENV) $(ORFS) route NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) finish
 
 clean-flow:
@@ -95,7 +104,8 @@ ci:
 .PHONY: signoff signoff-run scan-sim four-state uhd-frame routed-check clock-report views
 
 signoff: finish
-	$(MAKE) -k signoff-run scan-sim four-state uhd-frame routed-check clock-report
+	$(MAKE) eco
+	$(MAKE) -k signoff-run scan-sim four-state uhd-frame routed-check clock-report FLOW_VARIANT=$(ECO_VARIANT)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff-run:
@@ -131,19 +141,22 @@ views: finish
 	cp $(RESULTS)/pamlico_cmp.lef $(RESULTS)/pamlico_cmp_slow.lib $(RESULTS)/pamlico_cmp_fast.lib $(RESULTS)/6_final.v \
 	  $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
-# ECO round on FLOW_VARIANT's routed design: repair from extracted parasitics, route what changed, and write the
-# result as ECO_VARIANT's 6_1_fill, whose final report and GDS the flow then makes
+# ECO round on FLOW_VARIANT's routed design, written as ECO_VARIANT, which sign-off reads. flow/eco.tcl extracts
+# the wires and repairs only when the extracted timing or slew misses; otherwise the database passes through as
+# it is. The flow's own rules would rebuild the stages before 6_1_fill, which the ECO folder lacks, so the last
+# steps are named.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/pamlico_cmp/$(ECO_VARIANT)
-.PHONY: eco
+.PHONY: eco eco-finish
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/scan_chains.json $(ECO_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS_DIR=$(ECO_RESULTS)
+	$(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_RESULTS_DIR=$(ECO_RESULTS) \
+	  NUM_CORES=$(ROUTE_CORES)
 	$(MAKE) eco-finish FLOW_VARIANT=$(ECO_VARIANT)
 
-# the flow's own rules would rebuild the stages before 6_1_fill, which this folder lacks, so the steps are named
 eco-finish:
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report
 	$(ORFS) do-klayout_tech
 	$(ORFS) do-klayout

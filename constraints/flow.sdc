@@ -8,3 +8,8 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
 # scan_en settles during the shift clock's 10 ns, so setup from it is not repaired at the functional period; its hold stays timed
 set_false_path -setup -from [get_ports scan_en]
+
+# Repair splits nets of more than 20 loads. At global placement 98.4% of the nets have 20 loads or fewer, and the
+# rest are wide selects and enables whose loads spread across a unit; the worst slews of run 07 sat at the loads of
+# two of them (21 and 82 loads).
+set_max_fanout 20 [current_design]

@@ -466,7 +466,7 @@ Clock tree
 ----------
 
 The ``clk`` tree is built by OpenROAD's TritonCTS from the centre of the
-block, with BUFx12_ASAP7_75t_L as its only buffer. Its sinks are about 19,810
+block, with BUFx12_ASAP7_75t_SL as its only buffer. Its sinks are about 19,810
 flip-flops and the 12 clock gates (synthesis at commit 7e4ecac). A flip-flop's
 clock pin takes 0.49 fF at the typical corner, 9.7 pF over the whole tree.
 
@@ -484,6 +484,16 @@ holds the registers on port paths within 5% of the period (44.4 ps) or 30 ps
 of the mean clock arrival, and the tree is built for the tighter figure of
 30 ps. The leaf loads and counts are plan figures until the tree is built.
 
+The tree was first built with the LVT buffer, and took 477 ps of insertion at
+SS with 124 ps between the earliest and latest register (run 07). Each gated
+branch has a subtree of its own below its gate, up to seven levels deep for
+the 9,363 flip-flops of the end-of-frame gate, so most of the insertion is
+buffer delay. The SLVT buffer of the same drive took 58 ps off the mean on
+run 07's placement, for about 2,000 more SLVT cells. The branches' mean
+arrivals lie within about 20 ps of each other, and most of the spread is in
+the bank branches' outlying leaves, which the builder's balancing option and
+smaller clusters did not change.
+
 The flow estimates clock wires at M5's 19 ohm/um instead of the platform's
 51 ohm/um, because the trunks run on M5 and above (M6 and M7 have 12 and
 13 ohm/um). At 51 ohm/um a 50 um trunk segment would seem to take 9 ps
@@ -499,7 +509,7 @@ to its leaf net, which must still meet the slew limit.
 
 The constraints are read again once the tree is built, so that the port
 budgets count from the mean clock arrival at the registers. Setup and hold
-are then repaired, hold at the SS and FF corners with a margin of 10 ps.
+are then repaired, hold at the SS and FF corners with a margin of 20 ps.
 
 The ``cfg_clk`` tree is local to the east edge. It serves the 80 or so
 flip-flops of the register port's configuration half and its synchronizers,

@@ -14,7 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export FUNCTIONAL_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export CORNER = WC
-# LVT first gives the flip-flops and clock buffers; SLVT is held to 28% of cells
+# LVT first gives the flip-flops; SLVT is held to 28% of cells
 export ASAP7_USE_VT = LVT RVT SLVT
 # the kit's adder map and synth's own ABC pass give slower adders, so both are left out
 export ADDER_MAP_FILE :=
@@ -49,8 +49,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Repair margins, from run 07's routed design read against its global-route estimate. Extraction took 4.3 ps of
+# setup from the worst path and 18 ps of hold from the worst port path, against a 10 ps margin. Slew rose up to 17%
+# at the loads of long nets, and repair reads only the driver's slew, so its target is 20% under the limit.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
@@ -60,7 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT buffers took 58 ps off the mean insertion at SS after placement (501 to 443 ps) and 10 ps off its spread, for
+# about 2,000 more SLVT cells (run 09 probe on run 07's placement)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # routing layers: signals on M1 to M7, M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2

@@ -1,21 +1,44 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-# extracted parasitics, one reading per corner
+proc read_extracted {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  utl::info FLW 951 [format "ECO %s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
+    $label $setup $hold $slew $capacitance]
+  return [list $setup $hold $slew $capacitance]
+}
+
+# extracted wires before the round
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(ECO_RESULTS_DIR)/eco_before.spef
 write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+read_extracted $spef
+lassign [report_state "before"] setup hold slew capacitance
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# a clean routed design passes through unchanged
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+  utl::info FLW 952 "ECO: nothing to repair, the routed design is written as it is"
+  write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+  exit
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
 
 # cells, places and net pins before the repair
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -34,12 +57,19 @@ foreach net [$block getNets] {
   }
 }
 
-# repair
+# The resizer times a net that it changes from its own source, the incremental global route; read after that
+# estimate, the extracted wires stand for every net that the repair leaves alone.
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+estimate_parasitics -global_routing
+read_extracted $spef
+report_state "extracted, resizer source set"
+
+# repair, with the flow's margins
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_state "after repair, changed nets estimated"
 detailed_placement
 check_placement
 
@@ -78,15 +108,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# timing after the round, from a new extraction
+# extracted wires after the round
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_RESULTS_DIR)/eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_RESULTS_DIR)/eco_after.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
+read_extracted $::env(ECO_RESULTS_DIR)/eco_after.spef
+report_state "after"
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
 
 write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS_DIR)/6_1_fill.sdc

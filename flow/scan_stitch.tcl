@@ -1,8 +1,12 @@
 # scan chains
-# Chains 0 to 14 take the clk flip-flops and chain 15 the cfg_clk ones. The clk flip-flops are cut by height into
-# 15 bands of equal count, and each band is walked as a serpentine of four sub-rows that starts and ends at the east
-# edge, where scan_in and scan_out leave. A chain never ends on a synchronizer's first stage, whose output may
-# change near the capture edge. The map of every chain is written beside the database for the shift simulation.
+# Chains 0 to 14 take the clk flip-flops and chain 15 the cfg_clk ones. Hold on a shift path depends on the skew
+# between its two flip-flops, and the clock-gate branches differ by tens of picoseconds, so the chains keep to one
+# branch as far as they can. The largest branch is cut by height into 15 bands, one for each chain, and each band is
+# walked west and back, so that the chain starts and ends at the east edge, where scan_in and scan_out leave. That
+# branch holds most of the flip-flops and so sets the mean clock arrival, which the scan_in budget counts from. The
+# other branches, each walked as a serpentine of its own, are taken from south to north and shared out between the
+# chains at the far end of their bands. A chain never ends on a synchronizer's first stage, whose output may change
+# near the capture edge. The map of every chain is written beside the database for the shift simulation.
 
 # global placement as it stands, so that a failure below costs no placement run
 write_db $::env(RESULTS_DIR)/3_3_place_gp_unstitched.odb
@@ -13,7 +17,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr {$chain_count - 1}]
-set sub_rows 4
 
 # clock root of a flip-flop, through clock gates and buffers
 proc clock_root {net} {
@@ -105,8 +108,29 @@ proc place_at_port {inst port core} {
   $inst setPlacementStatus PLACED
 }
 
-# flip-flops by clock
-set core_flops {}
+# clock-gate branch of a flip-flop: the gate, or the port, that drives its clock pin before the tree is built
+proc clock_branch {inst} {
+  global branch_of_net
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {[info exists branch_of_net($name)]} {
+    return $branch_of_net($name)
+  }
+  set branch_of_net($name) ""
+  foreach port [$net getBTerms] {
+    set branch_of_net($name) [$port getName]
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set branch_of_net($name) [[$term getInst] getName]
+    }
+  }
+  return $branch_of_net($name)
+}
+
+# flip-flops by clock, and the clk ones by branch
+set branches [dict create]
+set roots [dict create]
 set config_flops {}
 set first_stages 0
 foreach inst [$block getInsts] {
@@ -116,10 +140,14 @@ foreach inst [$block getInsts] {
   if {[first_stage $inst]} {
     incr first_stages
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $roots [$clock_net getName]]} {
+    dict set roots [$clock_net getName] [clock_root $clock_net]
+  }
+  set root [dict get $roots [$clock_net getName]]
   set entry [list $inst {*}[location $inst]]
   if {$root eq "clk"} {
-    lappend core_flops $entry
+    dict lappend branches [clock_branch $inst] $entry
   } elseif {$root eq "cfg_clk"} {
     lappend config_flops $entry
   } else {
@@ -131,14 +159,42 @@ if {$first_stages != 6} {
   utl::error FLW 923 "found $first_stages synchronizer first stages, expected 6"
 }
 
-# chains in order: core bands from south to north, then the cfg_clk chain
+# the largest branch, and the rest in order of mean height
+set lead ""
+set others {}
+dict for {branch entries} $branches {
+  set sum 0
+  foreach entry $entries {
+    incr sum [lindex $entry 2]
+  }
+  lappend others [list $branch [expr {$sum / [llength $entries]}] [llength $entries]]
+  if {$lead eq "" || [llength $entries] > [llength [dict get $branches $lead]]} {
+    set lead $branch
+  }
+}
+set other_flops {}
+foreach other [lsort -integer -index 1 $others] {
+  lassign $other branch height size
+  utl::info FLW 925 "clk branch $branch: $size flip-flops"
+  if {$branch ne $lead} {
+    lappend other_flops {*}[serpentine [dict get $branches $branch] [expr {max(1, ($size + 329) / 330)}]]
+  }
+}
+set lead_flops [lsort -integer -index 2 [dict get $branches $lead]]
+utl::info FLW 926 "clk branch $lead leads every chain"
+
+# chains in order: lead bands from south to north, each band's return leg after the other branches' share, then
+# the cfg_clk chain
 set chains {}
-set by_height [lsort -integer -index 2 $core_flops]
-set size [llength $by_height]
+set lead_size [llength $lead_flops]
+set other_size [llength $other_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $size / $core_chains}]
-  set last [expr {($chain + 1) * $size / $core_chains - 1}]
-  lappend chains [serpentine [lrange $by_height $first $last] $sub_rows]
+  set band [serpentine [lrange $lead_flops [expr {$chain * $lead_size / $core_chains}] \
+    [expr {($chain + 1) * $lead_size / $core_chains - 1}]] 2]
+  set half [expr {[llength $band] / 2}]
+  set share [lrange $other_flops [expr {$chain * $other_size / $core_chains}] \
+    [expr {($chain + 1) * $other_size / $core_chains - 1}]]
+  lappend chains [concat [lrange $band 0 [expr {$half - 1}]] $share [lrange $band $half end]]
 }
 lappend chains [serpentine $config_flops 2]
 
@@ -218,7 +274,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set separator [expr {$chain < $chain_count - 1 ? "," : ""}]
   puts $map "  \{\"index\": $chain, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$chain\]\", \"scan_out\": \"scan_out\[$chain\]\","
   puts $map "   \"flops\": \[[join $names {, }]\]\}$separator"
-  utl::info FLW 924 "scan chain $chain on $clock: [llength $flops] flip-flops"
+  set changes 0
+  set previous_branch ""
+  foreach inst $flops {
+    set branch [clock_branch $inst]
+    if {$previous_branch ne "" && $branch ne $previous_branch} {
+      incr changes
+    }
+    set previous_branch $branch
+  }
+  utl::info FLW 924 "scan chain $chain on $clock: [llength $flops] flip-flops, $changes changes of clock branch"
 }
 puts $map "\]\}"
 close $map

@@ -77,6 +77,35 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# clk registers by clock-gate branch: the gate above each register's clock buffers, or the port
+proc clock_branch {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "no driver above [get_full_name $pin]"
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  error "no clock branch found for [get_full_name $pin]"
+}
+set branches [dict create]
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  dict lappend branches [clock_branch $pin] $pin
+}
+
 foreach {corner ::arrival_property} {slow arrival_max_rise fast arrival_min_rise} {
   puts "corner $corner ($::arrival_property)"
   foreach clock {clk cfg_clk} {
@@ -84,14 +113,45 @@ foreach {corner ::arrival_property} {slow arrival_max_rise fast arrival_min_rise
     spread "$clock registers on port paths" [port_register_clock_pins $clock]
   }
   spread "bank macro clock pins" $macro_pins
+  dict for {branch pins} $branches {
+    spread "branch $branch" $pins
+  }
 }
 
-# hold buffers: repair names them hold*
+# hold buffers: repair names them hold*; a buffer whose loads, through further buffers, are all scan inputs
+# serves only the shift paths
+proc scan_only {net depth} {
+  if {$depth > 64} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      return 0
+    }
+    if {![scan_only [$output getNet] [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
 set hold_buffers 0
+set scan_hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} {
     incr hold_buffers
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [scan_only [$output getNet] 0]} {
+      incr scan_hold_buffers
+    }
   }
 }
-puts "hold buffers: $hold_buffers"
+puts "hold buffers: $hold_buffers, of which $scan_hold_buffers feed only scan inputs"
 report_clock_skew
