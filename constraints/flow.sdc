@@ -13,3 +13,9 @@ set_false_path -setup -from [get_ports scan_en]
 # rest are wide selects and enables whose loads spread across a unit; the worst slews of run 07 sat at the loads of
 # two of them (21 and 82 loads).
 set_max_fanout 20 [current_design]
+
+# The banks' address and data pins lost 17 ps of hold between the global-route estimate and extraction (run 07),
+# 7 ps more than the flow's hold margin, so their clock pins carry 10 ps more hold uncertainty in the flow.
+foreach bank [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {
+  set_clock_uncertainty -hold 18 [get_pins [get_full_name $bank]/clk]
+}

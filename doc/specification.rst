@@ -509,7 +509,8 @@ to its leaf net, which must still meet the slew limit.
 
 The constraints are read again once the tree is built, so that the port
 budgets count from the mean clock arrival at the registers. Setup and hold
-are then repaired, hold at the SS and FF corners with a margin of 20 ps.
+are then repaired, hold at the SS and FF corners with a margin of 10 ps, and
+of 20 ps at the banks' pins, which lost 17 ps of hold to extraction in run 07.
 
 The ``cfg_clk`` tree is local to the east edge. It serves the 80 or so
 flip-flops of the register port's configuration half and its synchronizers,

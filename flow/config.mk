@@ -50,10 +50,13 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Repair margins, from run 07's routed design read against its global-route estimate. Extraction took 4.3 ps of
-# setup from the worst path and 18 ps of hold from the worst port path, against a 10 ps margin. Slew rose up to 17%
-# at the loads of long nets, and repair reads only the driver's slew, so its target is 20% under the limit.
+# setup from the worst path. Hold lost 17 to 18 ps at the banks' address pins and at a scan input, against a 10 ps
+# margin; those pins get the difference in the flow's constraints, because on extracted wires 16,151 endpoints,
+# most of them shift paths, lie within 20 ps, and a 20 ps margin everywhere would buffer nearly all of them.
+# Slew rose up to 17% at the loads of long nets, and repair reads only the driver's slew, so its target is 20%
+# under the limit.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -65,10 +65,12 @@ estimate_parasitics -global_routing
 read_extracted $spef
 report_state "extracted, resizer source set"
 
-# repair, with the flow's margins
+# Repair on extracted wires needs little timing margin: 2 ps of setup and 5 ps of hold cover the changed nets'
+# estimates, where 20 ps of hold would take in 16,151 endpoints (run 09 probe on run 07's design). Slew
+# keeps the flow's margin, since the repair still reads only the driver's slew.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 2 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 report_state "after repair, changed nets estimated"
 detailed_placement
 check_placement
