@@ -72,6 +72,79 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin 2 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 report_state "after repair, changed nets estimated"
+
+# pins named in a report's violator lines
+proc violating_pins {command} {
+  set file $::env(ECO_RESULTS_DIR)/eco_violators.rpt
+  eval "$command > $file"
+  set stream [open $file]
+  set report [read $stream]
+  close $stream
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 953 "ECO: no pin named $name in '$line'"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Repair reads a driver's slew, so a long net can still miss at its loads. Each such net gets a strong buffer at
+# the centre of its loads, which then drives them all.
+set slew_nets [dict create]
+foreach pin [violating_pins {report_check_types -max_slew -violators -digits 1}] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set slew_nets [$net getName] $net
+}
+set index 0
+dict for {name net} $slew_nets {
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      set pin [sta::find_pin [$term getName]]
+      lappend loads $pin
+      lassign [pin_location $pin] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  utl::info FLW 954 "ECO: $name, $count loads, buffered at their centre"
+  incr index
+}
+
+# Hold endpoints that repair left: a delay cell in front of the endpoint, up to three rounds, where setup allows
+for {set round 0} {$round < 3} {incr round} {
+  set endpoints [violating_pins {report_checks -path_delay min -group_path_count 200 -format end -digits 1}]
+  if {![llength $endpoints]} {
+    break
+  }
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < 40} {
+      utl::warn FLW 955 "ECO: hold at $name left, setup slack there is $setup ps"
+      continue
+    }
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [pin_location $pin] -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
+    incr index
+  }
+  report_state "after hold round $round"
+}
 detailed_placement
 check_placement
 
