@@ -101,7 +101,7 @@ ci:
 
 # sign-off: the whole flow from an empty build folder, the sign-off command, then the project's own checks of what
 # the command doesn't measure; -k runs every check and fails at the end if any failed
-.PHONY: signoff signoff-run scan-sim four-state uhd-frame routed-check clock-report views
+.PHONY: signoff signoff-run scan-sim four-state uhd-frame routed-check clock-report
 
 signoff: finish
 	$(MAKE) eco
@@ -131,15 +131,7 @@ clock-report: $(RESULTS)/$(REPORT_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE) \
 	  REPORT_STAGE=$(REPORT_STAGE)
 
-# hand-off views: LEF, Liberty at each corner from a session of its own, so that the fast view keeps fast delays,
-# then the netlist, parasitics, GDS and constraints beside them
-VIEWS := build/views
-views: finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/pamlico_cmp.lef $(RESULTS)/pamlico_cmp_slow.lib $(RESULTS)/pamlico_cmp_fast.lib $(RESULTS)/6_final.v \
-	  $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+include flow/views.mk
 
 # ECO round on FLOW_VARIANT's routed design, written as ECO_VARIANT, which sign-off reads. flow/eco.tcl extracts
 # the wires and repairs only when the extracted timing or slew misses; otherwise the database passes through as

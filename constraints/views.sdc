@@ -1,0 +1,14 @@
+# functional mode as the timing model sees it, from the routed database
+create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name cfg_clk -period 4000.0 [get_ports cfg_clk]
+set_propagated_clock [all_clocks]
+
+# scan enable held low, as in func.sdc
+set_case_analysis 0 [get_ports scan_en]
+
+# as in func.sdc, the asynchronous reset pins reach only two-stage synchronizers and get no hold arc
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# The ports get no driving cell, delay or load. write_timing_model counts a driving cell's delay into the clock's
+# insertion delay and into each input's arrival, and an output load into each clock-to-output table, so they would
+# stand in every arc, while the chip times its own drivers and loads at the pins.

@@ -1,0 +1,35 @@
+# hand-off views of FLOW_VARIANT's routed database, written to VIEWS
+VIEWS ?= build/views
+VIEW_FILES := pamlico_cmp.gds pamlico_cmp.lef pamlico_cmp.v pamlico_cmp_func.sdc pamlico_cmp_shift.sdc \
+  pamlico_cmp_ss.lib pamlico_cmp_ss.spef pamlico_cmp_ff.lib pamlico_cmp_ff.spef
+
+# a variable as the flow sets it for the platform
+flow_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+# SS takes the platform's WC libraries and FF its BC libraries, each with the bank macro's typical view
+view_libraries_ss = $(call flow_value,SLOW_LIB_FILES)
+view_libraries_ff = $(call flow_value,FAST_LIB_FILES)
+
+# extraction, Liberty and at SS the LEF, in one OpenROAD session for each corner
+define corner_views
+	VIEWS_CORNER=$(1) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_LIB_FILES='$(view_libraries_$(1))' \
+	  RCX_RULES='$(call flow_value,RCX_RULES)' RESULTS_DIR=$(RESULTS) PROJECT_DIR=$(CURDIR) \
+	  $(OPENROAD) -log $(VIEWS)/logs/views_$(1).log flow/views.tcl
+endef
+
+.PHONY: views check-views
+
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+	mkdir -p $(VIEWS)/logs
+	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	cp $(RESULTS)/6_final.gds $(VIEWS)/pamlico_cmp.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/pamlico_cmp.v
+	cp constraints/func.sdc $(VIEWS)/pamlico_cmp_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/pamlico_cmp_shift.sdc
+	$(call corner_views,ss)
+	$(call corner_views,ff)
+
+# the views against the routed database, and each Liberty against flat timing of the netlist with its corner's SPEF
+check-views: $(RESULTS)/6_final.odb
+	openroad -no_init -python -exit scripts/check_views.py --views $(VIEWS) --results $(RESULTS) \
+	  --libraries-ss '$(view_libraries_ss)' --libraries-ff '$(view_libraries_ff)'

@@ -1,0 +1,654 @@
+# openroad -python -exit scripts/check_views.py --views DIR --results DIR --libraries-ss "LIBS" --libraries-ff "LIBS"
+
+import argparse
+import filecmp
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+VIEWS_SDC = os.path.join(PROJECT, "constraints", "views.sdc")
+DESIGN = "pamlico_cmp"
+CORNERS = ("ss", "ff")
+
+# Setup and hold come from the same arrivals in the model and in flat timing, and clock to output from the port
+# driver's table, rebuilt along the load axis. 2 ps is a quarter of the hold uncertainty, so no model error that
+# would take a visible share of the chip's hold margin passes.
+TOLERANCE_PS = 2.0
+# the specification's port load, as in func.sdc
+LOAD_FF = 10.0
+OBSTRUCTION_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_LAYER = "M9"
+
+failures = []
+
+
+def report(name, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+    if not passed:
+        failures.append(name)
+
+
+class ParseError(Exception):
+    pass
+
+
+# liberty as write_timing_model writes it, one statement a line
+
+class Group:
+    def __init__(self, kind, arguments, line):
+        self.kind = kind
+        self.arguments = arguments
+        self.line = line
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+
+LIBERTY_GROUP = re.compile(r"^(\w+)\s*\(([^(){}]*)\)\s*\{$")
+LIBERTY_COMPLEX = re.compile(r"^(\w+)\s*\(([^(){}]*)\)\s*;$")
+LIBERTY_SIMPLE = re.compile(r"^(\w+)\s*:\s*([^;{}]*?)\s*;?$")
+
+
+def split_arguments(text):
+    found = []
+    for match in re.finditer(r'\s*("[^"]*"|[^,]+)\s*(?:,|$)', text.strip()):
+        found.append(match.group(1).strip().strip('"'))
+    return found
+
+
+def parse_liberty(path):
+    root = Group("file", [], 0)
+    stack = [root]
+    with open(path) as source:
+        for number, text in enumerate(source, 1):
+            line = text.strip()
+            if not line:
+                continue
+            if line == "}":
+                if len(stack) == 1:
+                    raise ParseError(f"{path}:{number}: unmatched }}")
+                stack.pop()
+                continue
+            match = LIBERTY_GROUP.match(line)
+            if match:
+                group = Group(match.group(1), split_arguments(match.group(2)), number)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                continue
+            match = LIBERTY_COMPLEX.match(line)
+            if match:
+                stack[-1].complex.setdefault(match.group(1), []).append(split_arguments(match.group(2)))
+                continue
+            match = LIBERTY_SIMPLE.match(line)
+            if match:
+                if match.group(1) in stack[-1].attributes:
+                    raise ParseError(f"{path}:{number}: {match.group(1)} given twice")
+                stack[-1].attributes[match.group(1)] = match.group(2).strip('"')
+                continue
+            raise ParseError(f"{path}:{number}: unparsed line: {line}")
+    if len(stack) != 1:
+        raise ParseError(f"{path}: group from line {stack[-1].line} is not closed")
+    return root
+
+
+ARC_KINDS = {
+    "setup_rising": "setup",
+    "hold_rising": "hold",
+    "rising_edge": "output",
+    "min_clock_tree_path": "tree_min",
+    "max_clock_tree_path": "tree_max",
+}
+TABLE_EDGES = {
+    "rise_constraint": "rise",
+    "fall_constraint": "fall",
+    "cell_rise": "rise",
+    "cell_fall": "fall",
+    "rise_transition": None,
+    "fall_transition": None,
+}
+
+
+def table(group, templates, where):
+    values = numbers(only(group.complex.get("values"), f"{where} values"))
+    if group.arguments == ["scalar"]:
+        if len(values) != 1:
+            raise ParseError(f"{where}: scalar with {len(values)} values")
+        return None, values
+    if group.arguments[0] not in templates:
+        raise ParseError(f"{where}: unknown template {group.arguments}")
+    index = numbers(group.complex.get("index_1", [templates[group.arguments[0]]])[0])
+    if len(index) != len(values) or index != sorted(index):
+        raise ParseError(f"{where}: index and values don't match")
+    return index, values
+
+
+def numbers(arguments):
+    return [float(value) for argument in arguments for value in argument.split(",")]
+
+
+def only(items, where):
+    if not items or len(items) != 1:
+        raise ParseError(f"{where}: expected once, found {len(items or [])}")
+    return items[0]
+
+
+def interpolate(index, values, x):
+    if index is None:
+        return values[0]
+    for i in range(1, len(index) - 1):
+        if x <= index[i]:
+            break
+    else:
+        i = len(index) - 1
+    low, high = index[i - 1], index[i]
+    return values[i - 1] + (values[i] - values[i - 1]) * (x - low) / (high - low)
+
+
+def read_liberty_model(path):
+    root = parse_liberty(path)
+    library = only([group for group in root.groups if group.kind == "library"], f"{path} library")
+    if len(root.groups) != 1 or root.attributes or root.complex:
+        raise ParseError(f"{path}: more than one library")
+    if library.attributes.get("time_unit") != "1ps" or library.complex.get("capacitive_load_unit") != [["1", "fF"]]:
+        raise ParseError(f"{path}: units are not ps and fF")
+    templates = {}
+    for group in library.groups:
+        if group.kind == "lu_table_template":
+            if group.attributes.get("variable_1") != "total_output_net_capacitance" or "variable_2" in group.attributes:
+                raise ParseError(f"{path}:{group.line}: template on other than the output load")
+            templates[group.arguments[0]] = only(group.complex.get("index_1"), f"{path}:{group.line}")
+        elif group.kind not in ("type", "cell"):
+            raise ParseError(f"{path}:{group.line}: unexpected group {group.kind}")
+    cell = only([group for group in library.groups if group.kind == "cell"], f"{path} cell")
+    if cell.arguments != [DESIGN]:
+        raise ParseError(f"{path}: cell {cell.arguments}")
+
+    pins = {}
+    buses = {}
+    arcs = {}
+
+    def add_pin(group):
+        name = group.arguments[0]
+        where = f"{path}:{group.line}"
+        if name in pins:
+            raise ParseError(f"{where}: pin {name} given twice")
+        pins[name] = {"direction": group.attributes.get("direction"), "clock": group.attributes.get("clock") == "true"}
+        for timing in group.groups:
+            if timing.kind != "timing":
+                raise ParseError(f"{path}:{timing.line}: unexpected group {timing.kind} in pin {name}")
+            kind = ARC_KINDS.get(timing.attributes.get("timing_type"))
+            if kind is None:
+                raise ParseError(f"{path}:{timing.line}: timing type {timing.attributes.get('timing_type')} not handled")
+            related = timing.attributes.get("related_pin", name if kind.startswith("tree") else None)
+            if related is None:
+                raise ParseError(f"{path}:{timing.line}: no related pin")
+            for model in timing.groups:
+                if model.kind not in TABLE_EDGES:
+                    raise ParseError(f"{path}:{model.line}: unexpected group {model.kind}")
+                edge = TABLE_EDGES[model.kind]
+                if edge is None:
+                    continue
+                key = (kind, name, related, edge)
+                if key in arcs:
+                    raise ParseError(f"{path}:{model.line}: arc {key} given twice")
+                arcs[key] = table(model, templates, f"{path}:{model.line}")
+
+    for group in cell.groups:
+        if group.kind == "pin":
+            add_pin(group)
+        elif group.kind == "bus":
+            members = []
+            for member in group.groups:
+                if member.kind != "pin":
+                    raise ParseError(f"{path}:{member.line}: unexpected group {member.kind} in bus")
+                add_pin(member)
+                members.append(member.arguments[0])
+            buses[group.arguments[0]] = (group.attributes.get("direction"), members)
+        else:
+            raise ParseError(f"{path}:{group.line}: unexpected group {group.kind} in cell")
+    return pins, buses, arcs
+
+
+# lef abstract
+
+def parse_lef(path):
+    macro = None
+    pins = {}
+    obstructions = {}
+    units = None
+    context = ["top"]
+    pin = None
+    layer = None
+    with open(path) as source:
+        for number, text in enumerate(source, 1):
+            words = text.split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            state = context[-1]
+            statement = words[0]
+            if statement == "END":
+                if len(words) == 1 and state in ("port", "obs"):
+                    context.pop()
+                elif state == "units" and words[1:] == ["UNITS"]:
+                    context.pop()
+                elif state == "pin" and words[1:] == [pin]:
+                    context.pop()
+                elif state == "macro" and words[1:] == [macro["name"]]:
+                    context.pop()
+                elif state == "top" and words[1:] == ["LIBRARY"]:
+                    context.pop()
+                else:
+                    raise ParseError(f"{where}: unexpected {text.strip()}")
+                layer = None
+                continue
+            if words[-1] != ";" and statement not in ("UNITS", "PORT", "OBS") and not (
+                    statement in ("MACRO", "PIN") and len(words) == 2):
+                raise ParseError(f"{where}: unparsed line: {text.strip()}")
+            if state == "top" and statement in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR"):
+                continue
+            if state == "top" and statement == "UNITS":
+                context.append("units")
+            elif state == "units" and words[:2] == ["DATABASE", "MICRONS"]:
+                units = int(words[2])
+            elif state == "top" and statement == "MACRO":
+                if macro is not None:
+                    raise ParseError(f"{where}: second macro")
+                macro = {"name": words[1]}
+                context.append("macro")
+            elif state == "macro" and statement in ("FOREIGN", "CLASS", "ORIGIN", "SYMMETRY"):
+                macro[statement] = words[1:-1]
+            elif state == "macro" and statement == "SIZE" and words[2] == "BY":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif state == "macro" and statement == "PIN":
+                pin = words[1]
+                if pin in pins:
+                    raise ParseError(f"{where}: pin {pin} given twice")
+                pins[pin] = {"shapes": set()}
+                context.append("pin")
+            elif state == "pin" and statement in ("DIRECTION", "USE", "SHAPE"):
+                pins[pin][statement] = words[1]
+            elif state == "pin" and statement == "PORT":
+                context.append("port")
+            elif state == "macro" and statement == "OBS":
+                context.append("obs")
+            elif state in ("port", "obs") and statement == "LAYER":
+                layer = words[1]
+            elif state in ("port", "obs") and statement == "RECT" and layer and len(words) == 6:
+                rectangle = tuple(float(word) for word in words[1:5])
+                if state == "port":
+                    pins[pin]["shapes"].add((layer, rectangle))
+                else:
+                    obstructions.setdefault(layer, []).append(rectangle)
+            else:
+                raise ParseError(f"{where}: unparsed line: {text.strip()}")
+    if context or macro is None or units is None or "size" not in macro:
+        raise ParseError(f"{path}: incomplete (open {context}, units {units})")
+    return macro, pins, obstructions, units
+
+
+# database
+
+def read_database(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    pins = {}
+    for bterm in block.getBTerms():
+        shapes = set()
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                shapes.add((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+        pins[bterm.getName()] = {"direction": bterm.getIoType(), "use": bterm.getSigType(), "shapes": shapes}
+    found = {"dbu": dbu, "die": (die.xMin(), die.yMin(), die.xMax(), die.yMax()), "pins": pins}
+    odb.dbDatabase.destroy(database)
+    return found
+
+
+def netlist_ports(path):
+    with open(path) as source:
+        text = source.read()
+    header = re.search(r"\bmodule\s+" + DESIGN + r"\s*\(([^;]*)\);", text)
+    if not header:
+        raise ParseError(f"{path}: no module {DESIGN}")
+    names = [name.strip() for name in header.group(1).split(",")]
+    body = text[header.end():text.index("endmodule", header.end())]
+    ports = {}
+    for name in names:
+        match = re.search(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?" + re.escape(name) + r"\s*;", body, re.M)
+        if not match:
+            raise ParseError(f"{path}: no declaration of port {name}")
+        direction = match.group(1)
+        if match.group(2) is None:
+            ports[name] = direction
+        else:
+            high, low = int(match.group(2)), int(match.group(3))
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports[f"{name}[{bit}]"] = direction
+    return ports
+
+
+# timing in OpenSTA, the same figures from the flat netlist and from the model in a one-instance wrapper
+
+FIGURES_TCL = r"""
+proc worst_slack {args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# setup and hold of each input and clock to output of each output, against each clock at time 0 on its pin
+proc write_port_figures {path} {
+  set out [open $path w]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        set slack [worst_slack -${edge}_from $port -to $clock -path_delay max]
+        if {$slack ne ""} {
+          puts $out "setup [get_full_name $port] $name $edge [expr {$period - $slack}]"
+        }
+        set slack [worst_slack -${edge}_from $port -to $clock -path_delay min]
+        if {$slack ne ""} {
+          puts $out "hold [get_full_name $port] $name $edge [expr {-$slack}]"
+        }
+      }
+    }
+    foreach port $outputs {
+      foreach edge {rise fall} {
+        set slack [worst_slack -from $clock -${edge}_to $port -path_delay max]
+        if {$slack ne ""} {
+          puts $out "output_max [get_full_name $port] $name $edge [expr {$period - $slack}]"
+        }
+        set slack [worst_slack -from $clock -${edge}_to $port -path_delay min]
+        if {$slack ne ""} {
+          puts $out "output_min [get_full_name $port] $name $edge $slack"
+        }
+      }
+    }
+    unset_input_delay -clock $clock $inputs
+    unset_output_delay -clock $clock $outputs
+  }
+  close $out
+  puts "figures written"
+}
+"""
+
+
+def run_sta(script_path, body, log_path):
+    with open(script_path, "w") as script:
+        script.write(FIGURES_TCL + body)
+    with open(log_path, "w") as log:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", script_path],
+                                stdout=log, stderr=subprocess.STDOUT)
+    with open(log_path) as log:
+        text = log.read()
+    if result.returncode != 0 or "figures written" not in text or re.search(r"^Error", text, re.M):
+        raise RuntimeError(f"sta failed on {script_path} (exit {result.returncode}), see {log_path}")
+    return text
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if len(words) != 5:
+                raise ParseError(f"{path}:{number}: unparsed line: {line.strip()}")
+            key = tuple(words[:4])
+            if key in figures:
+                raise ParseError(f"{path}:{number}: {key} given twice")
+            figures[key] = float(words[4])
+    return figures
+
+
+def wrapper_verilog(path, pins, buses):
+    members = {member for _, names in buses.values() for member in names}
+    lines = []
+    names = []
+    for name, (direction, bits) in sorted(buses.items()):
+        indices = [int(re.search(r"\[(\d+)\]$", bit).group(1)) for bit in bits]
+        lines.append(f"  {direction} [{max(indices)}:{min(indices)}] {name};")
+        names.append(name)
+    for name, pin in sorted(pins.items()):
+        if name not in members:
+            lines.append(f"  {pin['direction']} {name};")
+            names.append(name)
+    connections = ",\n    ".join(f".{name}({name})" for name in names)
+    with open(path, "w") as out:
+        out.write(f"module views_wrapper ({', '.join(names)});\n" + "\n".join(lines) +
+                  f"\n  {DESIGN} model (\n    {connections}\n  );\nendmodule\n")
+
+
+def check_corner(corner, arguments, work, pins, buses, arcs):
+    libraries = getattr(arguments, f"libraries_{corner}").split()
+    if not libraries:
+        raise RuntimeError(f"no libraries given for {corner}")
+    views = arguments.views
+    spef = os.path.join(views, f"{DESIGN}_{corner}.spef")
+    liberty = os.path.join(views, f"{DESIGN}_{corner}.lib")
+
+    flat_figures = os.path.join(work, f"flat_{corner}.txt")
+    reads = "".join(f"read_liberty {library}\n" for library in libraries)
+    text = run_sta(os.path.join(work, f"flat_{corner}.tcl"), f"""
+{reads}read_verilog {os.path.join(views, DESIGN + '.v')}
+link_design {DESIGN}
+read_sdc {VIEWS_SDC}
+set_load {LOAD_FF} [all_outputs]
+read_spef {spef}
+report_parasitic_annotation
+with_output_to_variable annotation {{ report_parasitic_annotation -report_unannotated }}
+foreach line [split $annotation "\n"] {{
+  set name [string trim $line]
+  if {{$name ne "" && ![string match "Found *" $name]}} {{
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set pins [expr {{$net eq "" ? 1 : [llength [get_pins -quiet -of_objects $net]]}}]
+    puts "unannotated $name $pins"
+  }}
+}}
+write_port_figures {flat_figures}
+""", os.path.join(work, f"flat_{corner}.log"))
+    # a driver without a net (the tree's dummy loads) has nothing to annotate
+    counts = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
+    listed = re.findall(r"^unannotated (\S+) (\d+)$", text, re.M)
+    loaded = [name for name, pins in listed if int(pins) > 1]
+    report(f"{corner}:parasitics",
+           len(counts) == 2 and counts[0][0] == str(len(listed)) and counts[1][0] == "0" and not loaded,
+           f"{os.path.basename(spef)} on the netlist: {counts[0][0] if counts else '?'} drivers unannotated, "
+           f"{len(listed) - len(loaded)} of them with no net, {len(loaded)} with loads {loaded[:4]}")
+
+    wrapper = os.path.join(work, f"wrapper_{corner}.v")
+    wrapper_verilog(wrapper, pins, buses)
+    model_figures = os.path.join(work, f"model_{corner}.txt")
+    run_sta(os.path.join(work, f"model_{corner}.tcl"), f"""
+read_liberty {liberty}
+read_verilog {wrapper}
+link_design views_wrapper
+read_sdc {VIEWS_SDC}
+set_load {LOAD_FF} [all_outputs]
+write_port_figures {model_figures}
+""", os.path.join(work, f"model_{corner}.log"))
+
+    flat = read_figures(flat_figures)
+    model = read_figures(model_figures)
+
+    # the model as OpenSTA reads it, against the file as written
+    kinds = {"setup": "setup", "hold": "hold", "output_max": "output", "output_min": "output"}
+    listed = {key for key in arcs if key[0] in ("setup", "hold", "output")}
+    read = {(kinds[key[0]], key[1], key[2], key[3]) for key in model}
+    report(f"{corner}:liberty_read", listed == read,
+           f"{len(listed)} arcs in the file, {len(read)} timed through it; "
+           f"only in the file {sorted(listed - read)[:4]}, only timed {sorted(read - listed)[:4]}")
+    for key, value in model.items():
+        if key[0] in ("setup", "hold"):
+            index, values = arcs.get((key[0],) + key[1:], (None, [float("nan")]))
+            if not abs(values[0] - value) <= 0.01:
+                report(f"{corner}:liberty_read:{key}", False, f"file {values[0]:.3f} ps, timed {value:.3f} ps")
+
+    # every arc of flat timing is in the model and the other way round
+    only_flat = sorted(set(flat) - set(model))
+    only_model = sorted(set(model) - set(flat))
+    report(f"{corner}:arcs", not only_flat and not only_model,
+           f"{len(flat)} flat, {len(model)} from the model; missing from the model {len(only_flat)} "
+           f"{only_flat[:4]}, not in flat timing {len(only_model)} {only_model[:4]}")
+
+    # the clock-to-output table holds only the late arrival, and the chip's hold checks take it as the early one too
+    names = {"setup": "setup", "hold": "hold", "output_max": "clock_to_output",
+             "output_min": "clock_to_output_early"}
+    for kind in ("setup", "hold", "output_max", "output_min"):
+        keys = sorted(key for key in flat if key[0] == kind and key in model)
+        if not keys:
+            report(f"{corner}:{names[kind]}", False, "nothing to compare")
+            continue
+        differences = [(abs(model[key] - flat[key]), key) for key in keys]
+        signed = [model[key] - flat[key] for key in keys]
+        worst, where = max(differences)
+        over = [key for difference, key in differences if difference > TOLERANCE_PS]
+        values = [flat[key] for key in keys]
+        report(f"{corner}:{names[kind]}", not over,
+               f"{len(keys)} arcs, flat {min(values):.1f} to {max(values):.1f} ps, model minus flat "
+               f"{min(signed):+.2f} to {max(signed):+.2f} ps, worst at {' '.join(where[1:])} (model {model[where]:.2f}, "
+               f"flat {flat[where]:.2f}), {len(over)} over {TOLERANCE_PS} ps")
+
+    tree = {key: values[0] for key, (index, values) in arcs.items() if key[0].startswith("tree")}
+    for key in sorted(tree):
+        print(f"NOTE {corner}: {key[0]} {key[1]} {key[3]} {tree[key]:.1f} ps (insertion delay, not compared)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--libraries-ss", required=True)
+    parser.add_argument("--libraries-ff", required=True)
+    arguments = parser.parse_args(sys.argv[1:])
+    views = arguments.views
+    work = os.path.join(views, "logs", "check")
+    os.makedirs(work, exist_ok=True)
+
+    # files
+    names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc"]
+    names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    missing = [name for name in names if not os.path.isfile(os.path.join(views, name))]
+    report("files", not missing, f"{len(names) - len(missing)} of {len(names)} views present, missing {missing}")
+    if missing:
+        return
+    copies = {
+        f"{DESIGN}.gds": os.path.join(arguments.results, "6_final.gds"),
+        f"{DESIGN}.v": os.path.join(arguments.results, "6_final.v"),
+        f"{DESIGN}_func.sdc": os.path.join(PROJECT, "constraints", "func.sdc"),
+        f"{DESIGN}_shift.sdc": os.path.join(PROJECT, "constraints", "shift.sdc"),
+    }
+    for name, origin in copies.items():
+        report(f"copy:{name}", filecmp.cmp(os.path.join(views, name), origin, shallow=False),
+               f"same bytes as {origin}")
+    for corner in CORNERS:
+        with open(os.path.join(views, f"{DESIGN}_{corner}.spef")) as spef:
+            head = spef.read(4096)
+        report(f"{corner}:spef_design", f'*DESIGN "{DESIGN}"' in head, f"{DESIGN}_{corner}.spef names the design")
+
+    # ports of every view against the database
+    database = read_database(os.path.join(arguments.results, "6_final.odb"))
+    dbu = database["dbu"]
+    signals = {name: pin for name, pin in database["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supplies = {name: pin for name, pin in database["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    netlist = netlist_ports(os.path.join(views, f"{DESIGN}.v"))
+    report("netlist:ports", netlist == {name: pin["direction"].lower() for name, pin in signals.items()},
+           f"{len(netlist)} ports in the netlist, {len(signals)} signal pins in the database")
+
+    macro, lef_pins, obstructions, units = parse_lef(os.path.join(views, f"{DESIGN}.lef"))
+
+    def lef_shapes(shapes):
+        return {(layer, tuple(round(value * dbu) for value in rectangle)) for layer, rectangle in shapes}
+
+    x0, y0, x1, y1 = database["die"]
+    size = tuple(round(value * dbu) for value in macro["size"])
+    report("lef:size", (x0, y0) == (0, 0) and size == (x1 - x0, y1 - y0) and macro.get("ORIGIN", ["0", "0"]) == ["0", "0"],
+           f"SIZE {macro['size'][0]} BY {macro['size'][1]}, die {(x1 - x0) / dbu} by {(y1 - y0) / dbu} um from "
+           f"({x0 / dbu}, {y0 / dbu})")
+    report("lef:name", macro["name"] == DESIGN and macro.get("CLASS") == ["BLOCK"], f"MACRO {macro['name']} CLASS {macro.get('CLASS')}")
+    report("lef:pin_names", set(lef_pins) == set(database["pins"]),
+           f"{len(lef_pins)} pins in the LEF, {len(database['pins'])} in the database; only in the LEF "
+           f"{sorted(set(lef_pins) - set(database['pins']))[:4]}, only in the database "
+           f"{sorted(set(database['pins']) - set(lef_pins))[:4]}")
+    wrong = []
+    layers = {}
+    for name, pin in database["pins"].items():
+        lef_pin = lef_pins.get(name)
+        if lef_pin is None:
+            continue
+        shapes = lef_shapes(lef_pin["shapes"])
+        if (shapes != pin["shapes"] or lef_pin.get("DIRECTION") != pin["direction"]
+                or lef_pin.get("USE") != pin["use"]):
+            wrong.append(name)
+        for layer, _ in shapes:
+            layers.setdefault(layer, set()).add(name)
+    report("lef:pins", not wrong,
+           f"direction, use, layer and rectangles against the database's pins; differing {len(wrong)} {wrong[:4]}; "
+           f"pins by layer {', '.join(f'{layer} {len(names)}' for layer, names in sorted(layers.items()))}")
+    sides = {}
+    for name in signals:
+        for layer, (left, bottom, right, top) in lef_shapes(lef_pins.get(name, {"shapes": set()})["shapes"]):
+            side = ("west" if left == x0 else "east" if right == x1 else "south" if bottom == y0
+                    else "north" if top == y1 else "inside")
+            sides[side] = sides.get(side, 0) + 1
+    report("lef:sides", "inside" not in sides, f"signal pin shapes in the LEF by die edge {sides}")
+    supply_layers = {layer for name in supplies for layer, _ in lef_shapes(lef_pins.get(name, {"shapes": set()})["shapes"])}
+    report("lef:supplies", sorted(supplies) == ["VDD", "VSS"] and supply_layers == {SUPPLY_LAYER},
+           f"supply pins {sorted(supplies)} on {sorted(supply_layers)}, "
+           + ", ".join(f"{name} {len(supplies[name]['shapes'])} shapes" for name in sorted(supplies)))
+    outline = (0.0, 0.0) + macro["size"]
+    covered = [layer for layer in OBSTRUCTION_LAYERS if outline in obstructions.get(layer, [])]
+    report("lef:obstructions", covered == OBSTRUCTION_LAYERS,
+           f"whole outline obstructed on {', '.join(covered)}; obstructions also on "
+           f"{', '.join(layer for layer in obstructions if layer not in OBSTRUCTION_LAYERS)}")
+
+    for corner in CORNERS:
+        path = os.path.join(views, f"{DESIGN}_{corner}.lib")
+        pins, buses, arcs = read_liberty_model(path)
+        # write_timing_model gives the supply pins as plain inputs, with no pg_pin
+        expected = {name: pin["direction"].lower() for name, pin in signals.items()}
+        expected.update({name: "input" for name in supplies})
+        supply_arcs = [key for key in arcs if key[1] in supplies or key[2] in supplies]
+        report(f"{corner}:liberty_pins",
+               {name: pin["direction"] for name, pin in pins.items()} == expected and not supply_arcs,
+               f"{len(pins)} pins in {os.path.basename(path)}, {len(signals)} signal and {len(supplies)} supply pins "
+               f"in the database, supply pins as inputs with {len(supply_arcs)} arcs")
+        clocks = sorted(name for name, pin in pins.items() if pin["clock"])
+        report(f"{corner}:liberty_clocks", clocks == ["cfg_clk", "clk"], f"clock pins {clocks}")
+        check_corner(corner, arguments, work, pins, buses, arcs)
+
+
+try:
+    main()
+except (ParseError, RuntimeError, OSError, ValueError, KeyError, IndexError) as error:
+    report("run", False, str(error))
+print(f"check_views: {'FAIL, ' + str(len(failures)) + ' failed' if failures else 'PASS'}")
+sys.exit(1 if failures else 0)
