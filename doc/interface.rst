@@ -261,8 +261,8 @@ change the timing only.
 
 Without bank conflicts ``sample_ready`` stays 1 through the frame and the
 block takes one beat a cycle. A bank conflict (see Requests that meet) holds
-a lane for up to two cycles, and ``sample_ready`` can fall while the block
-catches up. No beat is lost or taken twice.
+a lane inside the block for at most three cycles, and ``sample_ready`` can
+fall while the block catches up. No beat is lost or taken twice.
 
 Result port
 -----------
@@ -348,9 +348,11 @@ and ``reg_rdata`` is 0 while ``reg_ack`` is 0. In the cycle after
 a ``reg_req`` that stays 1 is a new request.
 
 The registers live in the core domain, so the time to ``reg_ack`` is not a
-fixed number of cycles. A write has taken effect in the core domain before
-its ``reg_ack``, and read data is taken in the core domain after the request
-is seen there. The host must not withdraw a request outside a reset.
+fixed number of cycles. Each request is carried out in the core domain at
+one rising edge of ``clk``, after the request is seen there and before its
+``reg_ack``. A write takes effect at that edge, and a read returns the values
+that the registers held before it, so a read never sees a change made at its
+own edge. The host must not withdraw a request outside a reset.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -474,8 +476,10 @@ and output. The solve takes its copy of ``RIDGE`` at its start. The end of
 frame up to the output takes a fixed number of cycles for a given
 ``REGRESSION_PRODUCTS``, whatever the data and the number of samples, and is
 given in Pamlico-CMP specification, End of frame. The output sends 520 beats
-and clears the bank rows behind them. ``sample_ready`` rises again in the
-cycle after the last result beat is accepted, so frames never overlap.
+and clears the bank rows behind them. When the last result beat is accepted
+at a rising edge of ``clk``, ``sample_ready`` is 1 from the next rising edge
+on, so the next frame's first beat can be accepted two edges after the last
+result beat at the earliest, and frames never overlap.
 
 .. list-table:: Port states through a frame
    :header-rows: 1
@@ -523,7 +527,7 @@ Resets
 ``rst_n`` resets the core domain. ``cfg_rst_n`` resets only the
 configuration half of the register port's handshake. Each is synchronized
 into both domains and applied synchronously, and either one resets both
-halves of the handshake. A reset takes effect in a domain within four rising
+halves of the handshake. A reset takes effect in a domain within three rising
 edges of that domain's clock after its pin falls, and ends within four after
 the pin rises.
 
@@ -597,65 +601,137 @@ Requests that meet
 ------------------
 
 The table gives the outcome wherever two requests can meet on one address or
-resource, or states that their order is free.
+resource, or states that their order is free. The last column names the
+bench runs (``+test=NAME``) that check the outcome. Where two requests meet
+at one ``clk`` edge, the edge of a register request is the one at which it is
+carried out (see Register port).
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 28 52 20
 
    * - case
      - outcome
+     - checked by
    * - The two lanes of a beat name one cell.
      - They are merged into one update with a count of two. The beat is
        taken without a stall.
+     - ``results``, ``one_cell``, ``directed``
    * - The two lanes of a beat name different cells of one bank.
-     - The second lane is held for up to two cycles. ``sample_ready`` can
-       fall, and the results do not change.
+     - The second lane is held inside the block, and ``sample_ready`` can
+       fall. No beat is lost or taken twice, and the results do not change.
+     - ``directed``, ``random``, ``grey``
    * - A lane needs a bank read in a slot where that bank has a write due.
-     - The lane is held until its bank has a free read slot, at most two
-       cycles later. No bank reads and writes in one cycle. Successive
-       updates of one cell take the sum in flight, at full rate.
+     - The lane is held until its bank has a free read slot. No bank reads
+       and writes in one cycle. Successive updates of one cell take the sum
+       in flight, at one beat a cycle.
+     - ``directed``, ``random``, ``results``
    * - A register request arrives during ``rst_n`` or ``cfg_rst_n``.
      - It is not acknowledged during the reset. A request still held is
        carried out after both halves leave reset, possibly twice.
+     - ``reset_cfg``, ``reset_min``
    * - ``EDGES_A``, ``EDGES_B`` or ``EDGES_C`` is written at any time.
      - Only the staged set changes. No frame sees it before a commit.
+     - ``edges``
    * - ``EDGE_COMMIT`` is written during ingest or end of frame.
      - The frame in progress keeps its working edges. The next frame's first
        beat takes the new committed set.
+     - ``edges``, every run with two frames
    * - ``EDGE_COMMIT`` meets a frame's first beat.
-     - The order is free. The frame is binned wholly by the old or wholly by
-       the new committed set, and by the old one when both happen at one
-       ``clk`` edge. To be sure of the new set, the host waits for the
-       commit's ``reg_ack`` before offering the first beat.
+     - The order is free, and the frame is binned wholly by the old or wholly
+       by the new committed set. It is the new set when the commit's
+       ``reg_ack`` came before the edge that accepts the first beat, and the
+       old set when ``reg_req`` rose after that edge or when the commit is
+       carried out at that edge.
+     - ``results``, except the case of one edge
    * - ``RIDGE`` is written during ingest.
      - The frame's solve uses the new value.
+     - ``one_cell``, ``edges``
    * - ``RIDGE`` is written during the end of frame.
-     - The order is free. The frame's solve uses the old or the new value
+     - The solve copies ``RIDGE`` at its start, which the ports do not show,
+       so the order is free. The frame's solve uses the old or the new value
        throughout, and the next frame's solve uses the new value.
-   * - A write to clear ``overflow`` or ``pivot`` meets a set of that bit in
-       one cycle.
-     - The set wins and the bit reads 1.
+     - ``one_cell`` (a write during the solve), every run with two frames
+   * - A write of 1 to ``overflow`` or ``pivot`` is carried out at the edge
+       at which the core sets that bit.
+     - The set wins and the bit reads 1. A clear one edge later clears the
+       bit.
+     - ``results`` (``pivot``)
+   * - A read of ``STATUS`` or ``FRAME_COUNT`` is carried out at the edge at
+       which the core changes the register.
+     - The read returns the value from before the change. Seen from the
+       ports the order is free, so a read that overlaps a change returns the
+       value before or after it, and ``FRAME_COUNT`` never goes back.
+     - ``results``
+   * - A read is presented in the cycle after the ``reg_ack`` of a write to
+       the same register, with ``reg_req`` kept at 1.
+     - It is a new request, and it returns the written value.
+     - ``results``
    * - A clear of ``STATUS`` is carried out twice around a ``cfg_rst_n``.
      - The order is free. A bit set between the two executions may be
        cleared by the second.
-   * - A read of ``STATUS`` or ``FRAME_COUNT`` meets a change.
-     - The order is free. The read returns the value before or after.
+     - none
    * - ``result_ready`` is held low.
      - The beat waits unchanged for any number of cycles. The next frame
        waits too, since ``sample_ready`` stays 0 until beat 519 is accepted.
+     - ``results``, ``random``, ``reset_core``
+   * - ``result_ready`` is low while beat 519 is offered.
+     - Beat 519 waits with ``result_last`` at 1. Until it is accepted,
+       ``sample_ready`` is 0, ``STATUS`` [4:3] reads 01 and ``FRAME_COUNT``
+       keeps its value. ``sample_ready`` is 1 from the edge after the one
+       that accepts the beat.
+     - ``results``
    * - A frame holds more than 2^23 - 1 samples.
      - ``overflow`` is set and the frame's coefficients and table are not
        defined. All 520 beats are sent and the next frame is not affected.
+     - none in the bench
    * - Every sample of a frame falls in one cell.
      - The frame runs at one beat a cycle. Every table beat carries that
        cell's means, with occupied set in its own beat and filled in every
        other. With ``RIDGE`` 0 the solve meets a zero pivot.
-   * - A pivot of the solve is zero, negative or NaN.
+     - ``one_cell``, ``results``
+   * - A pivot of the solve is zero, negative or NaN, or ``RIDGE`` holds an
+       infinity or a NaN.
      - ``pivot`` is set, the solve goes on, and the coefficients can hold
-       infinities or 0x7FC00000. Every NaN the block returns is 0x7FC00000.
+       infinities or 0x7FC00000. Every NaN the block returns is 0x7FC00000,
+       whatever the sign and payload of a NaN in ``RIDGE``.
+     - ``one_cell``
    * - ``sample_valid`` is 1 during ``rst_n`` or the clear after it.
      - The beat is not taken. It is accepted at the first edge with
        ``sample_ready`` at 1.
+     - ``reset_core``, ``reset_min``
    * - The reference bus is busy during either reset.
      - Beats pass on unchanged, two cycles later.
+     - ``ref_bus``, ``reset_min``
+
+The bench checks the two meetings of a register request with the core at one
+edge as follows. Both clocks come back to the same relative phase at
+fixed intervals, so a request made at the same time after such a point is
+carried out at the same ``clk`` edge in every frame. The bench holds the
+request at one such time and moves a one-cell frame with ``RIDGE`` 0 one
+cycle at a time. The first frame whose ``STATUS`` read no longer sees
+``pivot`` is the one in which the set falls on the request's own edge, and a
+clear made there must leave the bit at 1. ``FRAME_COUNT`` is read throughout
+the output of a frame. For ``EDGE_COMMIT`` against the first beat, ten frames
+move the commit from 24 cycles before to 7 cycles after the first beat, and
+the outcome must change from the new set to the old set once.
+
+Some outcomes have no bench check:
+
+* A commit carried out at the very edge that accepts a frame's first beat.
+  The working edges cannot be read, and no register changes at that edge, so
+  the bench cannot tell at which edge a commit was carried out. Only the
+  orders on either side are checked.
+* The time for which a conflicting lane is held (two or three slots,
+  Pamlico-CMP specification, Crossbar). The hold is inside the block, and
+  ``sample_ready`` follows the skid buffer in front of it.
+* A ``STATUS`` clear carried out twice around a ``cfg_rst_n`` with a set
+  between the two executions. The set would have to fall within the few
+  cycles between them.
+* ``overflow``, its set against a clear among them, because no bench frame
+  can hold 2^23 samples. The full-size frame run outside the bench
+  (scripts/uhd_frame.py) checks that the bit is set and that the next frame
+  is not affected.
+* An infinite positive pivot, which leaves ``pivot`` as it was. A ``RIDGE``
+  of +infinity gives one, but the pivots after it are NaN and set the bit
+  anyway.

@@ -218,6 +218,35 @@ def cubic():
     return frames
 
 
+# Ridge terms that are special values drive the solve through infinities, NaN operands and underflow.
+def special():
+    generator = Generator(11)
+    luma = luma_values(DEFAULT_EDGES)
+    pairs = []
+    for i in range(40):
+        bank = 2 * (i % 4)
+        pairs.append([sample_in_cell(generator, cell_in_bank(generator, bank + lane), luma) for lane in (0, 1)])
+    return [frame_of(pairs, DEFAULT_EDGES, ridge) for ridge in (0x7F800000, 0xFFA00001, 0x7F7FFFFF)]
+
+
+# One cell that lies in y bin 3 under the default edges and in bin 4 under the other set, with ridge 0, so that
+# the solve meets a zero pivot at the same cycle under either set.
+MEET_EDGES = [64, 96, 200, 300, 420, 560, 700]
+
+
+def meet():
+    generator = Generator(10)
+
+    def lane():
+        y = generator.between(400, 419)
+        cb = (4 << 7) | generator.between(0, 127)
+        cr = (3 << 7) | generator.between(0, 127)
+        return (y, cb, cr) + smooth_hdr(generator, y, cb, cr)
+
+    pairs = [(lane(), lane()) for _ in range(100)]
+    return [frame_of(pairs, DEFAULT_EDGES, 0), frame_of(pairs, MEET_EDGES, 0)]
+
+
 def reset():
     generator = Generator(8)
     pairs = [(random_sample(generator), random_sample(generator)) for _ in range(800)]
@@ -234,6 +263,8 @@ CASE_BUILDERS = {
     "edges": edges,
     "reset": reset,
     "cubic": cubic,
+    "special": special,
+    "meet": meet,
 }
 
 

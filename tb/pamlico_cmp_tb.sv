@@ -353,6 +353,14 @@ module pamlico_cmp_tb;
   logic [63:0] previous_data = '0;
   bit previous_in_reset = 1'b0;
   bit result_unexpected_reported = 1'b0;
+  realtime first_accept_time = 0.0;
+  bit previous_sample_ready = 1'b0;
+  int ready_rise_cycle = 0;
+
+  // a frame played against two expectations, frames 0 and 1 of the case
+  bit race_compare = 1'b0;
+  bit race_old = 1'b0;
+  bit race_new = 1'b0;
 
   // reference bus model
   bit reference_valid_pipe [2];
@@ -444,6 +452,7 @@ module pamlico_cmp_tb;
         if (offer_index == 0) begin
           first_beat_seen[offer_frame] = 1'b1;
           first_accept_cycle[offer_frame] = cycle;
+          first_accept_time = $realtime + period_ns / 4.0;
           stream_active = 1'b1;
         end
         if (sample_last) begin
@@ -477,11 +486,25 @@ module pamlico_cmp_tb;
         progress_cycle = cycle;
         f = result_queue[0];
         got = {3'b0, result_last, result_data};
-        if (f >= 0) begin
+        if (f >= 0 && race_compare) begin
+          if (result_beat == 0) begin
+            race_old = 1'b1;
+            race_new = 1'b1;
+          end
+          if (race_old || race_new) begin
+            race_old = race_old && got === expected_words[result_beat];
+            race_new = race_new && got === expected_words[FRAME_RESULTS + result_beat];
+            if (!race_old && !race_new)
+              fail($sformatf("case %s result beat %0d: data %h belongs to neither committed edge set", case_name,
+                             result_beat, result_data));
+          end
+        end else if (f >= 0) begin
           expected = expected_words[FRAME_RESULTS * f + result_beat];
           if (got !== expected)
             fail($sformatf("case %s frame %0d result beat %0d: expected last %b data %h, got last %b data %h",
                            case_name, f, result_beat, expected[64], expected[63:0], result_last, result_data));
+        end
+        if (f >= 0) begin
           if (result_beat == 0) begin
             first_result_seen[f] = 1'b1;
             first_result_cycle[f] = cycle;
@@ -506,6 +529,9 @@ module pamlico_cmp_tb;
     previous_ready = result_ready;
     previous_data = result_data;
     previous_last = result_last;
+    if (sample_ready && !previous_sample_ready)
+      ready_rise_cycle = cycle;
+    previous_sample_ready = sample_ready;
 
     // watchdogs
     if (cycle - progress_cycle > PROGRESS_TIMEOUT)
@@ -664,6 +690,8 @@ module pamlico_cmp_tb;
   // register transfers
   bit register_busy = 1'b0;
   int transfer_cycles = 0;
+  realtime transfer_request_time = 0.0;
+  realtime transfer_ack_time = 0.0;
 
   task automatic acquire_register_port();
     while (register_busy)
@@ -707,7 +735,9 @@ module pamlico_cmp_tb;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
+    transfer_request_time = $realtime;
     wait_register_ack(read_data);
+    transfer_ack_time = $realtime - 1.5 * cfg_period_ns;
     transfer_interrupted = reset_count != resets_before || !rst_n;
     if (write && transfer_interrupted)
       shadow_either(address, data);
@@ -1074,6 +1104,7 @@ module pamlico_cmp_tb;
     idle_status = 1'b1;
     ridge_games = 1'b1;
     play_case("one_cell");
+    play_case("special");
   endtask
 
   task automatic run_grey();
@@ -1428,6 +1459,303 @@ module pamlico_cmp_tb;
     join
   endtask
 
+  // requests that meet on one resource
+  // both clocks come back to the same relative phase every clock_repeat cycles of clk, so a register request
+  // made at the same time after a repeat boundary is carried out at the same clk edge in every frame
+  int clock_repeat = 0;
+  realtime anchor_time = 0.0;
+  int race_lead_cycles [$];
+  bit race_took_new [$];
+
+  localparam int PROBE_READ = 1;
+  localparam int PROBE_CLEAR = 2;
+  localparam int PROBE_FIND = 3;
+  localparam int READY_AFTER_LAST_RESULT = 2;
+  localparam int PIVOT_SEARCH_START = 20500;
+
+  task automatic measure_clock_repeat();
+    realtime start;
+    longint clk_ps;
+    longint cfg_ps;
+    longint a;
+    longint b;
+    longint rest;
+    @(posedge clk);
+    start = $realtime;
+    @(posedge clk);
+    clk_ps = longint'(($realtime - start) * 1000.0);
+    @(posedge cfg_clk);
+    start = $realtime;
+    @(posedge cfg_clk);
+    cfg_ps = longint'(($realtime - start) * 1000.0);
+    a = clk_ps;
+    b = cfg_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    clock_repeat = int'(cfg_ps / a);
+    $display("clk %0d ps and cfg_clk %0d ps repeat their phase every %0d clk cycles", clk_ps, cfg_ps, clock_repeat);
+    if (clock_repeat > 2000)
+      fatal("the clocks do not repeat their phase within 2000 clk cycles");
+  endtask
+
+  task automatic wait_until(input realtime target);
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  // one frame of the meet case; the probe acts on STATUS around the solve's first zero pivot
+  task automatic meet_trial(input int shift, input int commit_offset, input int probe_kind, inout real probe_delay,
+                            input bit stall_last, input bit count_reads, output bit probe_value);
+    logic [31:0] value;
+    logic [31:0] previous;
+    int count_before;
+    int anchor_cycle;
+    int reads;
+    bit seen_zero;
+    realtime request_time;
+    realtime ack_time;
+
+    // committed set old, staged set new, flags clear
+    while (!sample_ready)
+      @(negedge clk);
+    commit_frame_edges(0);
+    write_edges(frame_edges[1]);
+    register_write(ADDRESS_STATUS, 32'h3);
+    register_read(ADDRESS_STATUS, value);
+    if (value[1:0] != 0)
+      fail($sformatf("STATUS %h before a meet frame, flags not cleared", value));
+    count_before = frames_since_reset;
+    clear_frame_progress();
+    probe_value = 1'b0;
+
+    anchor_cycle = (cycle / clock_repeat + 2) * clock_repeat;
+    while (cycle < anchor_cycle)
+      @(negedge clk);
+    anchor_time = $realtime;
+
+    fork
+      begin
+        sample_mode = 1;
+        repeat (40 + shift)
+          @(negedge clk);
+        offer_beat(0, 0);
+        do
+          @(negedge clk);
+        while (!sample_accepted);
+        stream_beats(0, 1, frame_beats[0], 1'b1);
+        stop_stream();
+        if (last_accept_cycle[0] - first_accept_cycle[0] != frame_beats[0] - 1)
+          fail($sformatf("meet frame stalled: %0d beats over %0d cycles", frame_beats[0],
+                         last_accept_cycle[0] - first_accept_cycle[0] + 1));
+      end
+
+      begin
+        repeat (40 + shift + commit_offset)
+          @(negedge clk);
+        commit_edges();
+        request_time = transfer_request_time;
+        ack_time = transfer_ack_time;
+      end
+
+      begin
+        if (probe_kind == PROBE_FIND) begin
+          while (!last_beat_seen[0] || cycle < last_accept_cycle[0] + PIVOT_SEARCH_START)
+            @(negedge clk);
+          seen_zero = 1'b0;
+          reads = 0;
+          while (!probe_value) begin
+            register_read(ADDRESS_STATUS, value);
+            reads++;
+            if (value[STATUS_PIVOT]) begin
+              probe_value = 1'b1;
+              probe_delay = transfer_request_time - anchor_time;
+            end else begin
+              seen_zero = 1'b1;
+            end
+            if (reads > 100)
+              fatal("pivot status not set within 100 reads of the expected solve time");
+          end
+          if (!seen_zero)
+            fatal("pivot status already set at the first read, start the search earlier");
+        end else begin
+          wait_until(anchor_time + probe_delay - 1.0);
+          if (probe_kind == PROBE_CLEAR)
+            register_write(ADDRESS_STATUS, 32'h2);
+          register_read(ADDRESS_STATUS, value);
+          probe_value = value[STATUS_PIVOT];
+        end
+      end
+
+      if (stall_last) begin
+        // ready goes low from the cycle in which beat 519 is first offered
+        forever begin
+          @(negedge clk);
+          #(period_ns * 3.0 / 8.0);
+          if (result_beat == FRAME_RESULTS - 1 && result_queue.size() > 0)
+            break;
+        end
+        result_ready_force = 0;
+        do
+          @(negedge clk);
+        while (!result_valid);
+        fork
+          repeat (80) begin
+            @(negedge clk);
+            if (!result_valid || !result_last)
+              fail("beat 519 withdrawn while result_ready is low");
+            if (sample_ready)
+              fail("sample_ready high while beat 519 waits");
+          end
+          begin
+            register_read(ADDRESS_STATUS, value);
+            if (value[4:3] != 2'b01)
+              fail($sformatf("STATUS %h while beat 519 waits: expected end of frame and no ingest", value));
+            register_read(ADDRESS_FRAME_COUNT, value);
+            if (value != 32'(count_before))
+              fail($sformatf("FRAME_COUNT %0d while beat 519 waits, expected %0d", value, count_before));
+          end
+        join
+        result_ready_force = 1;
+      end
+
+      if (count_reads) begin
+        while (!first_result_seen[0])
+          @(negedge clk);
+        previous = 32'(count_before);
+        reads = 0;
+        while (reads < 2) begin
+          register_read(ADDRESS_FRAME_COUNT, value);
+          if (value != 32'(count_before) && value != 32'(count_before + 1))
+            fail($sformatf("FRAME_COUNT %0d around the end of frame %0d", value, count_before + 1));
+          if (value < previous)
+            fail($sformatf("FRAME_COUNT went back from %0d to %0d", previous, value));
+          previous = value;
+          if (frame_done[0])
+            reads++;
+        end
+        if (value != 32'(count_before + 1))
+          fail($sformatf("FRAME_COUNT %0d after the frame, expected %0d", value, count_before + 1));
+      end
+    join
+
+    while (!frame_done[0])
+      @(negedge clk);
+    repeat (4)
+      @(negedge clk);
+    if (ready_rise_cycle - last_result_cycle[0] != READY_AFTER_LAST_RESULT)
+      fail($sformatf("sample_ready rose %0d cycles after the last result beat was accepted, expected %0d",
+                     ready_rise_cycle - last_result_cycle[0], READY_AFTER_LAST_RESULT));
+
+    // a commit acknowledged before the first beat must bin the frame, one requested after it must not
+    if (ack_time < first_accept_time && race_old)
+      fail("EDGE_COMMIT acknowledged before the first beat, but the frame used the old edges");
+    if (request_time > first_accept_time && race_new)
+      fail("EDGE_COMMIT requested after the first beat, but the frame used the new edges");
+    race_lead_cycles.push_back(int'((first_accept_time - request_time) / period_ns));
+    race_took_new.push_back(race_new);
+    $display("meet frame: shift %0d, commit %0d cycles before the first beat (acknowledged %0d before), %s edges, probe %0d read %b",
+             shift, race_lead_cycles[$], int'((first_accept_time - ack_time) / period_ns), race_new ? "new" : "old",
+             probe_kind, probe_value);
+  endtask
+
+  // a request presented in the cycle after the acknowledge of a write reads the written value
+  task automatic write_then_read(input logic [5:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    acquire_register_port();
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    wait_register_ack(value);
+    shadow_write(address, data);
+    reg_write = 1'b0;
+    reg_wdata = $urandom;
+    wait_register_ack(value);
+    release_register_port();
+    transfer_interrupted = 1'b0;
+    check_register(address, value, -1, -1, "read presented in the cycle after a write's acknowledge");
+  endtask
+
+  task automatic run_meet();
+    real delay;
+    bit value;
+    bit taken_earlier;
+    bit changed;
+    int low;
+    int high;
+    int middle;
+    int tie;
+    int offsets [10] = '{-24, 0, -12, -5, -8, -6, -2, -4, 6, -7};
+    int trial;
+
+    measure_clock_repeat();
+    load_case("meet");
+    register_write(ADDRESS_RIDGE, frame_ridge[0]);
+    race_compare = 1'b1;
+    result_ready_force = 1;
+    trial = 0;
+
+    // the read that first sees the pivot flag, from a frame at shift 0
+    delay = 0.0;
+    meet_trial(0, offsets[trial++], PROBE_FIND, delay, 1'b0, 1'b0, value);
+    $display("pivot flag first read %0.3f ns after the frame's phase reference", delay);
+
+    // with the read at that time, the flag must read 0 once the frame starts 32 cycles later
+    meet_trial(32, offsets[trial++], PROBE_READ, delay, 1'b1, 1'b0, value);
+    if (value)
+      fatal("pivot flag still read as set with the frame 32 cycles later");
+
+    // first shift at which the read no longer sees the set, so the set lands at the read's own edge
+    low = 0;
+    high = 32;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      meet_trial(middle, offsets[trial++], PROBE_READ, delay, 1'b0, 1'b0, value);
+      if (value)
+        low = middle;
+      else
+        high = middle;
+    end
+    tie = high;
+    $display("a STATUS request at that time meets the pivot set with the frame at shift %0d", tie);
+
+    // a clear one edge after the set clears it; at the set's own edge and one edge before it, the set wins
+    meet_trial(tie - 1, offsets[trial++], PROBE_CLEAR, delay, 1'b0, 1'b1, value);
+    if (value)
+      fail("STATUS clear one edge after the pivot set left the flag set");
+    meet_trial(tie, offsets[trial++], PROBE_CLEAR, delay, 1'b0, 1'b0, value);
+    if (!value)
+      fail("STATUS clear at the edge of the pivot set cleared the flag; the set must win");
+    meet_trial(tie + 1, offsets[trial++], PROBE_CLEAR, delay, 1'b0, 1'b0, value);
+    if (!value)
+      fail("STATUS clear one edge before the pivot set left the flag clear");
+
+    // the commit sweep changes from the new set to the old set exactly once
+    taken_earlier = 1'b1;
+    for (int lead = 40; lead >= -20; lead--)
+      foreach (race_lead_cycles[i])
+        if (race_lead_cycles[i] == lead) begin
+          if (race_took_new[i] && !taken_earlier)
+            fail($sformatf("EDGE_COMMIT %0d cycles before the first beat took effect, an earlier one did not", lead));
+          taken_earlier = race_took_new[i];
+        end
+    changed = 1'b0;
+    foreach (race_took_new[i])
+      changed = changed | (race_took_new[i] != race_took_new[0]);
+    if (!changed)
+      fail("the EDGE_COMMIT sweep never changed outcome");
+    race_compare = 1'b0;
+    result_ready_force = -1;
+
+    write_then_read(ADDRESS_RIDGE, $urandom);
+    write_then_read(ADDRESS_EDGES_B, $urandom);
+    check_all_registers(-1, frames_since_reset, "after the meet frames");
+  endtask
+
   // reference bus patterns
   task automatic reference_beat(input bit valid);
     @(negedge clk);
@@ -1510,7 +1838,10 @@ module pamlico_cmp_tb;
       "reset_cfg": run_reset_cfg();
       "reset_min": run_reset_min();
       "ref_bus": run_ref_bus();
-      "results": run_results();
+      "results": begin
+        run_results();
+        run_meet();
+      end
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
