@@ -37,6 +37,10 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       ECO route
                       killed (out
                       of memory)
+09     7e4ecac    4   GDS, ECO       +17.6     0.0       -4.6      0         0        131,795  28,787
+                      route killed
+                      (out of
+                      memory)
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
@@ -45,4 +49,7 @@ the clock tree and global route <04_first_full_pass.rst>`_, `05 frozen outline
 through global route <05_frozen_outline.rst>`_, `06 less M2 for the global
 router <06_m2_adjustment.rst>`_, `07 routed design and the first whole
 sign-off run <07_first_signoff.rst>`_, `08 first ECO round, stopped by
-memory <08_first_eco.rst>`_.
+memory <08_first_eco.rst>`_, `09 closure run from an empty build folder
+<09_closure.rst>`_. Run 09's slack is the ECO stage's reading of the routed
+design on extracted wires with the flow's constraints, since its sign-off
+run did not come from make signoff.
