@@ -13,7 +13,15 @@ in its detailed route, so ``make signoff`` stopped there after 3:04:43
 nor the project's own checks ran inside it. The run did not give SIGNOFF
 PASS. ``make -k signoff-run scan-sim four-state uhd-frame routed-check
 clock-report FLOW_VARIANT=base`` was then started on the flow's own routed
-database (without the ECO).
+database (without the ECO). Its slack and electrical lines (the remaining
+checks were still running when this record was written)::
+
+    fail setup/func/SS: -0.000709 ns (at least 0), bank[2].bank_update/select_read_data$_DFF_P_/QN to bank[2].bank_update/ram/macro/wd_in[156]; 1 of 41283 endpoints miss
+    fail hold/func/FF: -0.003796 ns (at least 0), bank[6].bank_update/response_data[54]$_SDFF_PN0_/QN to control/unit_response_data[438]$_DFF_P_/D; 8 of 41277 endpoints miss
+    fail slew/func/SS: 14 pins over; worst regression/u_feature/_6481_/A2 0.3222 ns (at most 0.32)
+
+.. image:: images/09_routed.png
+   :width: 600
 
 Detailed routing ran at six threads with the fixed mmap threshold and
 converged to no violations in its eighth iteration::
