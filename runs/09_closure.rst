@@ -70,6 +70,14 @@ are all on one net, the regression unit's AND3x1 with 21 loads
 (``_1822_``), which the fanout limit of 20 did not split; why repair left it
 was not read. The sequencer's 82-load net no longer misses.
 
+``make views`` and ``make check-views FLOW_VARIANT=base`` ran on this
+database afterwards. The check failed 4 of its items, all clock-to-output::
+
+    FAIL ss:clock_to_output: 810 arcs, flat 207.8 to 639.3 ps, model minus flat -6.66 to -0.31 ps, worst at sample_ready clk rise
+    FAIL ss:clock_to_output_early: 810 arcs, flat 182.7 to 620.1 ps, model minus flat +6.10 to +235.56 ps, worst at reg_rdata[30] cfg_clk fall
+    FAIL ff:clock_to_output: 810 arcs, flat 119.0 to 389.1 ps, model minus flat -9.35 to -0.32 ps, worst at sample_ready clk fall
+    FAIL ff:clock_to_output_early: 810 arcs, flat 104.9 to 378.5 ps, model minus flat +2.96 to +116.78 ps, worst at reg_rdata[30] cfg_clk fall
+
 What went unchecked: no sign-off verdict came from ``make signoff``; the
 ECO's repair was not routed; the fanout limit's effect on the 21-load net
 was not traced.
