@@ -13,12 +13,25 @@ in its detailed route, so ``make signoff`` stopped there after 3:04:43
 nor the project's own checks ran inside it. The run did not give SIGNOFF
 PASS. ``make -k signoff-run scan-sim four-state uhd-frame routed-check
 clock-report FLOW_VARIANT=base`` was then started on the flow's own routed
-database (without the ECO). Its slack and electrical lines (the remaining
-checks were still running when this record was written)::
+database (without the ECO). Its slack and electrical lines::
 
     fail setup/func/SS: -0.000709 ns (at least 0), bank[2].bank_update/select_read_data$_DFF_P_/QN to bank[2].bank_update/ram/macro/wd_in[156]; 1 of 41283 endpoints miss
     fail hold/func/FF: -0.003796 ns (at least 0), bank[6].bank_update/response_data[54]$_SDFF_PN0_/QN to control/unit_response_data[438]$_DFF_P_/D; 8 of 41277 endpoints miss
     fail slew/func/SS: 14 pins over; worst regression/u_feature/_6481_/A2 0.3222 ns (at most 0.32)
+
+The run's verdict, after 2,596 s at ``-j 8``::
+
+    fail power_mw: 74.759, recorded as 72.001 (within 1.44)
+    fail wire_length_um: 9.7113e+05, recorded as 9.2978e+05 (within 1.86e+04)
+    SIGNOFF FAIL pamlico_cmp (not signed off): 26 passed; failed: record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+DRC, LVS, routing, IR, power, clocks, gatesim, equivalence (scan_en at 0
+only), crossings, mutants and coverage passed. The record check failed
+because runs/signoff.csv still holds run 07's figures: power rose from 72.0
+to 74.8 mW at TT (estimate) and wire length from 929,780 to 971,130 um. The
+run was made without ``--record``, so the file was not renewed. The
+project's own scripts were started after it and had not finished at the
+stop.
 
 .. image:: images/09_routed.png
    :width: 600
