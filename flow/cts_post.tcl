@@ -69,11 +69,26 @@ foreach entry $::macro_clocks {
   utl::info FLW 934 "$name clock on [$nearest getName], driven [expr {$best / 1000.0}] um from its pin"
 }
 
+# registers that the tree builder left on a trunk net go to the nearest leaf net (flow/clock_sinks.tcl)
+source [file join [file dirname [info script]] clock_sinks.tcl]
+move_trunk_registers $block
+
 # constraints again with the tree built, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set worst_clock_slew 0
+set worst_clock_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+}
+utl::info FLW 939 [format "worst register clock slew %.1f ps at %s (estimated wires, worst of the flow's corners)" \
+  $worst_clock_slew $worst_clock_pin]
 
 # setup and hold at both corners, then legal placement for the new buffers
 repair_timing_helper
