@@ -117,20 +117,27 @@ constraints/views.sdc: both clocks propagated from their pins, an ideal edge
 (0 ps transition) at every clock and data pin, an arrival at time 0 on every
 input, and no driving cell, derate or uncertainty.
 
-The clock-to-output and output transition tables have ten loads (1.25, 2.5,
-5, 10, 20, 30, 40, 50, 60 and 80 fF). The outputs are timed at each of them,
-at two loads evenly spaced inside each segment and at one load beyond each
-end of the table, 30 loads in all, with the SPEF read again after each load
-is set. The timer's figure is not a straight line in the load, because the
-output buffer's own tables bend at their load indices and its effective
-capacitance does not grow in proportion to the load. Both points of a segment
-are therefore moved out until the table's straight line between them lies on
-the safe side of every timed load in the segment, and then further by a
-bound on a bend between two timed loads, which is half their spacing times
-the larger change of slope to the neighbouring intervals. Every figure is
-then rounded outwards by 5 to 15 fs. This generator and the check below have
-not yet been run on a routed database (the runs that would give one, 10 and
-11, were lost in detailed routing), so no figures of theirs are given here.
+The clock-to-output and output transition tables are indexed by the output
+load from 1.25 to 80 fF. Every output is timed at 28 loads (the anchor loads
+1.25, 2.5, 5, 10, 20, 30, 40, 50, 60 and 80 fF and two loads evenly spaced
+between each pair of them) and at one load beyond each end, with the SPEF
+read again after each load is set. The timer's figure is not a straight line
+in the load: it bends where the output buffer's own tables do, it steps in
+places (in run 12 the late clock to output of ``ref_out_data[83]`` at SS rose
+2.3 ps more than its slope between 45 and 46.7 fF), and it scatters by a few
+hundredths of a picosecond. Between two neighbouring timed loads h apart, with
+slope s between them and slopes a and b in the intervals on either side, the
+generator bounds the figure's distance from the straight line by
+h·max(|a − s|, |b − s|), which holds for one bend or one step anywhere in the
+interval. Each output is then timed again at the middle of its interval with
+the largest bound, over all its tables, while that bound is above 0.4 ps, in
+up to 16 further passes, so each output's tables have an index of their own
+(``index_1`` in each table) that holds the 28 loads and the loads added for
+it. Each table point moves out by the bounds of the two intervals beside it
+and by 0.1 ps more for the scatter, and is then rounded outwards by 5 to
+15 fs. ``make views`` saves the timer's figures of each corner in
+build/views/logs, and ``make views-replay`` writes the four libraries again
+from them without timing the design again.
 
 ``make check-views`` times every arc twice at each corner: flat, on the
 routed netlist with the corner's SPEF, and through the pair of libraries in a

@@ -19,7 +19,7 @@ define corner_views
 	  $(OPENROAD) -log $(VIEWS)/logs/views_$(1).log flow/views.tcl
 endef
 
-.PHONY: views views-files views-ss views-ff check-views
+.PHONY: views views-files views-ss views-ff views-replay check-views check-views-swapped
 
 views: views-ss views-ff
 
@@ -35,8 +35,28 @@ views-files: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 views-ss views-ff: views-%: views-files scripts/write_timing_views.tcl
 	$(call corner_views,$*)
 
+# the libraries written again from the figures that the last make views saved, after a change to the generator's
+# tables alone
+views-replay: scripts/write_timing_views.tcl
+	for corner in ss ff; do \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) PROJECT_DIR=$(CURDIR) \
+	    $(OPENROAD) -log $(VIEWS)/logs/views_replay_$$corner.log flow/views_replay.tcl || exit 1; \
+	done
+
 # the views against the routed database, and each corner's max and min Liberty against flat timing of the netlist
 # with that corner's SPEF
 check-views: $(RESULTS)/6_final.odb
 	openroad -no_init -python -exit scripts/check_views.py --views $(VIEWS) --results $(RESULTS) \
 	  --libraries-ss '$(view_libraries_ss)' --libraries-ff '$(view_libraries_ff)'
+
+# the check on a copy of the views whose FF min library holds the late figures (the max library under the min
+# library's name), which it must fail on the early clock to output
+check-views-swapped: $(RESULTS)/6_final.odb
+	rm -rf $(VIEWS)_swapped
+	mkdir -p $(VIEWS)_swapped/logs
+	cp $(addprefix $(VIEWS)/,$(filter-out %.spef,$(VIEW_FILES))) $(VIEWS)_swapped/
+	ln -s $(abspath $(VIEWS))/pamlico_cmp_ss.spef $(abspath $(VIEWS))/pamlico_cmp_ff.spef $(VIEWS)_swapped/
+	sed 's/pamlico_cmp_ff_max/pamlico_cmp_ff_min/g' $(VIEWS)/pamlico_cmp_ff_max.lib > $(VIEWS)_swapped/pamlico_cmp_ff_min.lib
+	! $(MAKE) --no-print-directory check-views VIEWS=$(VIEWS)_swapped > $(VIEWS)_swapped/check.log 2>&1
+	grep -E '^(PASS|FAIL) ff:clock_to_output_early:' $(VIEWS)_swapped/check.log
+	grep -q -E '^FAIL ff:clock_to_output_early:' $(VIEWS)_swapped/check.log

@@ -1,8 +1,20 @@
 # Liberty views of the routed block at one corner, a max library of late figures and a min library of early ones.
 # Sourced in a session that has linked the routed design with one corner's libraries and read constraints/views.sdc,
-# with corner (ss or ff), spef (that corner's parasitics) and views (the output folder) set.
+# with corner (ss or ff), spef (that corner's parasitics) and views (the output folder) set; with replay set to a
+# figures file that an earlier session saved, it writes the libraries from that file and times nothing.
 
-set model_loads {1.25 2.5 5 10 20 30 40 50 60 80}
+# The tables' loads: ten anchor loads from 1.25 to 80 fF, each interval between two of them split in three, 28 in all.
+# Every table load is timed, and each output's tables get further loads of their own where its figure bends or
+# steps (below). Run 12's views, whose tables had the ten anchor loads alone with two timed loads inside each
+# interval, were up to 3.2 ps pessimistic and 0.034 ps optimistic at loads between table points.
+set anchor_loads {1.25 2.5 5 10 20 30 40 50 60 80}
+set model_loads {}
+foreach load $anchor_loads next [lrange $anchor_loads 1 end] {
+  lappend model_loads $load
+  for {set step 1} {$next ne "" && $step < 3} {incr step} {
+    lappend model_loads [format %.4f [expr {$load + ($next - $load) * $step / 3.0}]]
+  }
+}
 set conditions [dict get {ss {0.63 100} ff {0.77 0}} $corner]
 set generator scripts/write_timing_views.tcl
 
@@ -48,93 +60,91 @@ proc total_capacitance {port} {
   return [list $low $high]
 }
 
-# ports
-set clock_ports {}
-set clock_pin {}
-foreach clock [all_clocks] {
-  set sources [get_property $clock sources]
-  if {[llength $sources] != 1} {
-    error "clock [get_name $clock] has [llength $sources] source pins"
-  }
-  lappend clock_ports [get_full_name $sources]
-  dict set clock_pin [get_name $clock] [get_full_name $sources]
-}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
-    lappend inputs $port
-  }
-}
-set outputs [all_outputs]
+# Between two neighbouring timed loads h apart, with slope s between them and slopes a and b in the intervals on
+# either side, the timer's figure is taken to stay within h max(|a - s|, |b - s|) of the straight line. That holds
+# for one bend, or one step, anywhere in the interval with the neighbours' slopes on either side of it: the
+# figure leaves the line at a rate of a - s from the left end, and meets it at a rate of b - s at the right end.
+# The figure has such steps: in run 12's views the late clock to output of ref_out_data[83] at SS rose 2.3 ps
+# more than its slope between 45 and 46.7 fF, and rose at 1.97 to 2.03 ps per fF elsewhere. Every output is timed
+# again at the middle of its interval with the largest bound, over all its tables, while that bound is above
+# refine_above and the interval wider than refine_width, in at most refine_passes further timing passes; all
+# outputs take part in each pass. Each table point then moves out by the bounds of the two intervals beside it
+# and by scatter_margin, the largest amount by which flat timing between two table points lay beyond the bound in
+# run 12 (0.075 ps) with room to spare.
+set refine_passes 16
+set refine_above 0.4
+set refine_width 0.1
+set scatter_margin 0.1
 
-# insertion delay, from report_clock_latency's earliest and latest register clock pins
-# with_output_to_variable runs its script at the global level, so the commands go in with their values
-proc clock_latency {clock} {
-  with_output_to_variable report [list report_clock_latency -clock [get_name $clock] -digits 4]
-  set latency {}
-  set edge ""
-  foreach line [split $report "\n"] {
-    regexp {^(rise|fall) -> } $line -> edge
-    if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+latency$} $line -> early late]} {
-      dict set latency $edge [list $early $late]
+# one output's timed loads in rising order, and each of its tables' figures in that order
+proc sorted_series {pin} {
+  global port_loads delays slews
+  set loads [dict get $port_loads $pin]
+  set order [lsort -real -indices $loads]
+  set series {}
+  if {[dict exists $delays $pin]} {
+    dict for {clock sides} [dict get $delays $pin] {
+      dict for {side edges} $sides {
+        dict for {edge figures} $edges {
+          lappend series [list delay $clock $side $edge [lmap i $order {lindex $figures $i}]]
+        }
+      }
     }
   }
-  if {[lsort [dict keys $latency]] ne {fall rise}} {
-    error "no latency of [get_name $clock] at both edges in report_clock_latency"
+  dict for {side edges} [dict get $slews $pin] {
+    dict for {edge figures} $edges {
+      lappend series [list transition {} $side $edge [lmap i $order {lindex $figures $i}]]
+    }
   }
-  return $latency
+  foreach item $series {
+    if {[llength [lindex $item end]] != [llength $loads]} {
+      error "$pin: [lrange $item 0 3] has [llength [lindex $item end]] figures at [llength $loads] loads"
+    }
+  }
+  return [list [lmap i $order {lindex $loads $i}] $series]
 }
 
-set tree {}
-foreach clock [all_clocks] {
-  dict set tree [dict get $clock_pin [get_name $clock]] [clock_latency $clock]
+# the bound of each interval between two table points (all timed loads but the two beyond the table's ends)
+proc bends {loads figures} {
+  set count [llength $loads]
+  set slopes {}
+  for {set k 0} {$k < $count - 1} {incr k} {
+    lappend slopes [expr {([lindex $figures [expr {$k + 1}]] - [lindex $figures $k]) /
+                          ([lindex $loads [expr {$k + 1}]] - [lindex $loads $k])}]
+  }
+  set result {}
+  for {set k 1} {$k < $count - 2} {incr k} {
+    set slope [lindex $slopes $k]
+    lappend result [expr {([lindex $loads [expr {$k + 1}]] - [lindex $loads $k]) *
+                          max(abs([lindex $slopes [expr {$k - 1}]] - $slope), abs([lindex $slopes [expr {$k + 1}]] - $slope))}]
+  }
+  return $result
 }
 
-# input capacitance, wire and pins from the parasitics
-set capacitance {}
-foreach port [concat [get_ports $clock_ports] $inputs] {
-  dict set capacitance [get_full_name $port] [total_capacitance $port]
+# an output's interval with the largest bound over all its tables: bound, lower load, upper load
+proc widest_bend {pin} {
+  lassign [sorted_series $pin] loads series
+  set worst {0.0 0 0}
+  foreach item $series {
+    set k 1
+    foreach bend [bends $loads [lindex $item end]] {
+      if {$bend > [lindex $worst 0]} {
+        set worst [list $bend [lindex $loads $k] [lindex $loads [expr {$k + 1}]]]
+      }
+      incr k
+    }
+  }
+  return $worst
 }
 
-# setup and hold of every input against each clock at time 0 on its pin
-set checks {}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set period [get_property $clock period]
-  set_input_delay 0 -clock $clock $inputs
-  foreach port $inputs {
+# Timing of the outputs with the loads of plan (output pin to load); the other outputs take the first table load,
+# and only the planned outputs' figures are kept.
+proc time_outputs {plan} {
+  global outputs spef port_loads model_loads
+  foreach port $outputs {
     set pin [get_full_name $port]
-    foreach edge {rise fall} {
-      set slack [worst_slack -${edge}_from $port -to $clock -path_delay max]
-      if {$slack ne ""} {
-        dict set checks $pin $name setup $edge [round_late [expr {$period - $slack}]]
-      }
-      set slack [worst_slack -${edge}_from $port -to $clock -path_delay min]
-      if {$slack ne ""} {
-        dict set checks $pin $name hold $edge [round_late [expr {-$slack}]]
-      }
-    }
+    set_load [expr {[dict exists $plan $pin] ? [dict get $plan $pin] : [lindex $model_loads 0]}] $port
   }
-  unset_input_delay -clock $clock $inputs
-}
-
-# Clock to output at every load of the table, at two loads evenly spaced inside each of its segments and at one
-# load beyond each end. The load goes in ahead of the parasitics, because a load set after read_spef is timed with
-# the reduced networks of the old one.
-set segment_steps 3
-set timed_loads {}
-foreach load $model_loads next [lrange $model_loads 1 end] {
-  lappend timed_loads $load
-  for {set step 1} {$next ne "" && $step < $segment_steps} {incr step} {
-    lappend timed_loads [expr {$load + ($next - $load) * $step / double($segment_steps)}]
-  }
-}
-set timed_loads [concat [expr {2 * [lindex $timed_loads 0] - [lindex $timed_loads 1]}] $timed_loads \
-                   [expr {2 * [lindex $timed_loads end] - [lindex $timed_loads end-1]}]]
-set delays {}
-set slews {}
-foreach load $timed_loads {
-  set_load $load $outputs
   read_spef $spef
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -144,67 +154,175 @@ foreach load $timed_loads {
       foreach end [find_timing_paths -from $clock -${edge}_to $outputs -path_delay max \
                      -group_path_count 100000 -endpoint_path_count 1] {
         set pin [get_full_name [get_property $end endpoint]]
-        add_figure delays $pin $name max $edge [expr {$period - [get_property $end slack]}]
+        if {[dict exists $plan $pin]} {
+          add_figure delays $pin $name max $edge [expr {$period - [get_property $end slack]}]
+        }
       }
       foreach end [find_timing_paths -from $clock -${edge}_to $outputs -path_delay min \
                      -group_path_count 100000 -endpoint_path_count 1] {
         set pin [get_full_name [get_property $end endpoint]]
-        add_figure delays $pin $name min $edge [get_property $end slack]
+        if {[dict exists $plan $pin]} {
+          add_figure delays $pin $name min $edge [get_property $end slack]
+        }
       }
     }
     unset_output_delay -clock $clock $outputs
   }
-  foreach port $outputs {
-    set pin [get_full_name $port]
+  dict for {pin load} $plan {
+    set port [get_ports $pin]
     foreach edge {rise fall} {
       add_figure slews $pin max $edge [get_property $port slew_max_$edge]
       add_figure slews $pin min $edge [get_property $port slew_min_$edge]
     }
+    dict lappend port_loads $pin $load
   }
 }
 
-# Both points of a segment move out until the straight line between them is on the safe side of every timed load
-# in the segment and of a bend between two timed loads. Such a bend (a load index of the driving cell's tables) is
-# taken as at most h/2 times the larger change of slope to the neighbouring intervals, for timed loads h apart.
-proc table_values {figures side kind} {
-  global model_loads timed_loads segment_steps largest_shift
+# The figures come from the timer, or with replay set from the file that an earlier session wrote, so that the
+# tables can be written again without timing the design again.
+set figure_names {clock_pin tree capacitance checks timed_loads delays slews ports port_loads}
+if {[info exists replay]} {
+  source $replay
+} else {
+  # ports
+  set clock_ports {}
+  set clock_pin {}
+  foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+      error "clock [get_name $clock] has [llength $sources] source pins"
+    }
+    lappend clock_ports [get_full_name $sources]
+    dict set clock_pin [get_name $clock] [get_full_name $sources]
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+
+  # insertion delay, from report_clock_latency's earliest and latest register clock pins
+  # with_output_to_variable runs its script at the global level, so the commands go in with their values
+  proc clock_latency {clock} {
+    with_output_to_variable report [list report_clock_latency -clock [get_name $clock] -digits 4]
+    set latency {}
+    set edge ""
+    foreach line [split $report "\n"] {
+      regexp {^(rise|fall) -> } $line -> edge
+      if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+latency$} $line -> early late]} {
+        dict set latency $edge [list $early $late]
+      }
+    }
+    if {[lsort [dict keys $latency]] ne {fall rise}} {
+      error "no latency of [get_name $clock] at both edges in report_clock_latency"
+    }
+    return $latency
+  }
+
+  set tree {}
+  foreach clock [all_clocks] {
+    dict set tree [dict get $clock_pin [get_name $clock]] [clock_latency $clock]
+  }
+
+  # input capacitance, wire and pins from the parasitics
+  set capacitance {}
+  foreach port [concat [get_ports $clock_ports] $inputs] {
+    dict set capacitance [get_full_name $port] [total_capacitance $port]
+  }
+
+  # setup and hold of every input against each clock at time 0 on its pin
+  set checks {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set_input_delay 0 -clock $clock $inputs
+    foreach port $inputs {
+      set pin [get_full_name $port]
+      foreach edge {rise fall} {
+        set slack [worst_slack -${edge}_from $port -to $clock -path_delay max]
+        if {$slack ne ""} {
+          dict set checks $pin $name setup $edge [round_late [expr {$period - $slack}]]
+        }
+        set slack [worst_slack -${edge}_from $port -to $clock -path_delay min]
+        if {$slack ne ""} {
+          dict set checks $pin $name hold $edge [round_late [expr {-$slack}]]
+        }
+      }
+    }
+    unset_input_delay -clock $clock $inputs
+  }
+
+  # Clock to output at every load of the table and at one load beyond each end, and then at further loads inside
+  # the intervals where the figure bends most (see below). Each output has its own list of timed loads, which
+  # becomes the load index of its tables. A load goes in ahead of the parasitics, because a load set after
+  # read_spef is timed with the reduced networks of the old one.
+  set timed_loads [concat [expr {2 * [lindex $model_loads 0] - [lindex $model_loads 1]}] $model_loads \
+                     [expr {2 * [lindex $model_loads end] - [lindex $model_loads end-1]}]]
+  set delays {}
+  set slews {}
+  set port_loads {}
+  set plan {}
+  foreach load $timed_loads {
+    foreach port $outputs {
+      dict set plan [get_full_name $port] $load
+    }
+    time_outputs $plan
+  }
+  set passes 0
+  while {$passes < $refine_passes} {
+    set plan {}
+    foreach port $outputs {
+      set pin [get_full_name $port]
+      lassign [widest_bend $pin] need low high
+      if {$need > $refine_above && $high - $low > $refine_width} {
+        dict set plan $pin [format %.4f [expr {($low + $high) / 2.0}]]
+      }
+    }
+    if {![dict size $plan]} {
+      break
+    }
+    incr passes
+    puts [format "views: refinement pass %d at %d outputs" $passes [dict size $plan]]
+    time_outputs $plan
+  }
+  set refined [lmap port $outputs {
+    expr {[llength [dict get $port_loads [get_full_name $port]]] - [llength $timed_loads]}
+  }]
+  puts [format "views: %d refinement passes, %d loads added at %d outputs" $passes \
+          [tcl::mathop::+ 0 {*}$refined] [llength [lsearch -all -not $refined 0]]]
+
+  # buses by name, members in falling bit order as in the netlist
+  set ports {}
+  foreach port [concat [get_ports $clock_ports] $inputs $outputs] {
+    set pin [get_full_name $port]
+    set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    if {[regexp {^(\w+)\[(\d+)\]$} $pin -> bus bit]} {
+      dict set ports $bus $bit [list $pin $direction]
+    } else {
+      dict set ports $pin {} [list $pin $direction]
+    }
+  }
+
+  set dump [open $views/logs/pamlico_cmp_${corner}_figures.tcl w]
+  puts $dump "# Generated by $generator (make views): the timer's figures at [string toupper $corner], for replay. Do not edit."
+  foreach name $figure_names {
+    puts $dump [list set $name [set $name]]
+  }
+  close $dump
+}
+
+# Table values: the figures at the table points (every timed load of the output but the two beyond the table's
+# ends), each moved out by the larger bound of the intervals beside it and by scatter_margin, and rounded outwards.
+proc table_values {loads figures side kind} {
+  global largest_shift scatter_margin
   set sign [expr {$side eq "max" ? 1.0 : -1.0}]
-  set count [llength $timed_loads]
-  set safe {}
-  foreach figure $figures {
-    lappend safe [expr {$sign * $figure}]
-  }
-  set slopes {}
-  for {set k 0} {$k < $count - 1} {incr k} {
-    lappend slopes [expr {([lindex $safe [expr {$k + 1}]] - [lindex $safe $k]) /
-                          ([lindex $timed_loads [expr {$k + 1}]] - [lindex $timed_loads $k])}]
-  }
-  set shifts [lrepeat [llength $model_loads] 0.0]
-  for {set k 1} {$k < $count - 2} {incr k} {
-    set segment [expr {($k - 1) / $segment_steps}]
-    set first [expr {1 + $segment * $segment_steps}]
-    set last [expr {$first + $segment_steps}]
-    set x0 [lindex $timed_loads $first]
-    set x1 [lindex $timed_loads $last]
-    set y0 [lindex $safe $first]
-    set y1 [lindex $safe $last]
-    set gap 0.0
-    foreach i [list $k [expr {$k + 1}]] {
-      set chord [expr {$y0 + ($y1 - $y0) * ([lindex $timed_loads $i] - $x0) / ($x1 - $x0)}]
-      set gap [expr {max($gap, [lindex $safe $i] - $chord)}]
-    }
-    set width [expr {[lindex $timed_loads [expr {$k + 1}]] - [lindex $timed_loads $k]}]
-    set slope [lindex $slopes $k]
-    set bend [expr {$width / 2.0 * max(abs([lindex $slopes [expr {$k - 1}]] - $slope),
-                                       abs($slope - [lindex $slopes [expr {$k + 1}]]))}]
-    foreach j [list $segment [expr {$segment + 1}]] {
-      lset shifts $j [expr {max([lindex $shifts $j], $gap + $bend)}]
-    }
-  }
+  set bends [bends $loads $figures]
   set values {}
-  for {set j 0} {$j < [llength $model_loads]} {incr j} {
-    set shift [lindex $shifts $j]
-    set value [expr {$sign * ([lindex $safe [expr {1 + $j * $segment_steps}]] + $shift)}]
+  for {set j 0} {$j < [llength $loads] - 2} {incr j} {
+    set shift [expr {max([lindex [concat 0.0 $bends] $j], [lindex [concat $bends 0.0] $j]) + $scatter_margin}]
+    set value [expr {[lindex $figures [expr {$j + 1}]] + $sign * $shift}]
     lappend values [expr {$side eq "max" ? [round_late $value] : [round_early $value]}]
     dict set largest_shift $kind $side [expr {max([dict get $largest_shift $kind $side], $shift)}]
   }
@@ -214,7 +332,7 @@ proc table_values {figures side kind} {
 # liberty
 
 proc write_pin {out indent pin direction side} {
-  global capacitance tree checks delays slews timed_loads clock_pin
+  global capacitance tree checks delays slews model_loads clock_pin
   puts $out "$indent  pin(\"$pin\") \{"
   puts $out "$indent    direction : $direction;"
   if {[dict exists $tree $pin]} {
@@ -254,6 +372,17 @@ proc write_pin {out indent pin direction side} {
     }
   }
   if {[dict exists $delays $pin]} {
+    lassign [sorted_series $pin] loads series
+    foreach load $model_loads {
+      if {[lsearch -real -exact $loads $load] < 0} {
+        error "$pin: table load $load fF was not timed"
+      }
+    }
+    set index "$indent        index_1(\"[join [lrange $loads 1 end-1] {, }]\");"
+    set sorted {}
+    foreach item $series {
+      dict set sorted {*}[lrange $item 0 3] [lindex $item end]
+    }
     dict for {clock sides} [dict get $delays $pin] {
       set edges [dict get $sides $side]
       if {[dict keys $edges] ne [dict keys [dict get $sides max]] || [dict keys $edges] ne [dict keys [dict get $sides min]]} {
@@ -263,33 +392,19 @@ proc write_pin {out indent pin direction side} {
       puts $out "$indent      related_pin : \"[dict get $clock_pin $clock]\";"
       puts $out "$indent      timing_type : rising_edge;"
       dict for {edge figures} $edges {
-        set transitions [dict get $slews $pin $side $edge]
-        if {[llength $figures] != [llength $timed_loads] || [llength $transitions] != [llength $timed_loads]} {
-          error "$pin from $clock: $edge figures at [llength $figures] of [llength $timed_loads] loads"
-        }
         puts $out "$indent      cell_$edge\(load\) \{"
-        puts $out "$indent        values(\"[join [table_values $figures $side delay] {, }]\");"
+        puts $out $index
+        puts $out "$indent        values(\"[join [table_values $loads [dict get $sorted delay $clock $side $edge] $side delay] {, }]\");"
         puts $out "$indent      \}"
         puts $out "$indent      ${edge}_transition(load) \{"
-        puts $out "$indent        values(\"[join [table_values $transitions $side transition] {, }]\");"
+        puts $out $index
+        puts $out "$indent        values(\"[join [table_values $loads [dict get $sorted transition {} $side $edge] $side transition] {, }]\");"
         puts $out "$indent      \}"
       }
       puts $out "$indent    \}"
     }
   }
   puts $out "$indent  \}"
-}
-
-# buses by name, members in falling bit order as in the netlist
-set ports {}
-foreach port [concat [get_ports $clock_ports] $inputs $outputs] {
-  set pin [get_full_name $port]
-  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
-  if {[regexp {^(\w+)\[(\d+)\]$} $pin -> bus bit]} {
-    dict set ports $bus $bit [list $pin $direction]
-  } else {
-    dict set ports $pin {} [list $pin $direction]
-  }
 }
 
 lassign $conditions voltage temperature
