@@ -1,0 +1,142 @@
+13 whole run with the clock tree's trunk registers moved, and sign-off
+=====================================================================
+
+Run 13 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean
+checkout of 3004fd6 with an empty build folder and no swap file on the
+machine (47 GiB, 15 threads), started as the session's first long job. The
+one change from run 12 is in the clock tree step: a register that the tree
+builder leaves on a trunk net (one that also drives the next level's
+buffers) is moved to the nearest leaf net of its tree before setup and hold
+repair (flow/clock_sinks.tcl). Run 12's sign-off had failed only on such a
+register's clock slew at TT.
+
+What ran, in order:
+
+1. The flow, synthesis to the final report, on 3004fd6: 3 h 39 min.
+2. The ECO stage: three threshold swaps, no routing.
+3. The sign-off command and the project's own checks on the ECO database.
+   ``make signoff`` ended there with SIGNOFF FAIL, on the pending row of the
+   clock slew, which nothing failed under any more (below). The whole
+   command took 4 h 51 min.
+4. With that row removed (011c7e4, which changes nothing else),
+   ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` again in the same
+   checkout and build folder. The flow's stages and the ECO were up to date,
+   so it ran the sign-off command and the project's own checks alone.
+
+The trace that set the change
+-----------------------------
+
+In run 12's sign-off database, timed at TT with the sign-off command's own
+libraries, SPEF and constraints in a scratch session, every register clock
+pin was at 47.8 ps or less (the eight bank macros 44.9 to 47.8 ps, all other
+registers 32.8 ps or less) but one: ``crossbar/update[202]`` at 69.8 ps.
+Its clock pin hung on ``clknet_4_12_0_ingest_clk``, the net of a level-4
+BUFx12 of the ``ingest_clk`` tree, with six leaf buffers and a dummy load,
+39 um from the register, on 12.4 fF of wire. The same search on run 12's
+tree database found that register alone on a trunk net; the move put it on
+``clknet_leaf_86_ingest_clk``, 4.8 um from that leaf's driver. In run 13's
+tree step::
+
+    [INFO FLW-0937] crossbar/update\[202\]$_SDFFCE_PN0P_ clock moved from trunk net clknet_4_12_0_ingest_clk to leaf net clknet_leaf_86_ingest_clk, driven 4.779 um from it
+    [INFO FLW-0938] 1 register clock pins moved from trunk nets to leaf nets
+    [INFO FLW-0939] worst register clock slew 54.8 ps at bank[1].bank_update/ram/macro/clk (estimated wires, worst of the flow's corners)
+
+The flow
+--------
+
+=========================  ========  ===========
+stage                      elapsed   peak memory
+=========================  ========  ===========
+synthesis                  3:32      1.1 GB
+floorplan                  2:33      1.5 GB
+placement                  14:58     2.7 GB
+clock tree                 7:51      3.3 GB
+global route and repair    1:23:34   5.0 GB
+detailed route             1:33:56   44.5 GB
+fill, merge, final report  12:19     5.7 GB
+=========================  ========  ===========
+
+At global route the flow repaired 316 setup endpoints with 1,019 hold
+buffers, and its functional hold pass 3,123 more, leaving the flow's view at
+hold +7.0 ps and setup +5.3 ps, with no signal net above the fanout limit
+and no overflow (run 12: 1,007 and 3,111 hold buffers, +7.0 and +5.6 ps).
+Detailed routing at six threads with jemalloc converged in its seventh
+iteration::
+
+    [INFO DRT-0199]   Number of violations = 36716.     iteration 0
+    [INFO DRT-0199]   Number of violations = 4287.      iteration 1
+    [INFO DRT-0199]   Number of violations = 2565.      iteration 2
+    [INFO DRT-0199]   Number of violations = 46.        iteration 3
+    [INFO DRT-0199]   Number of violations = 0.         iteration 6
+    [INFO DRT-0267] cpu time = 08:12:04, elapsed time = 01:25:26, memory = 4010.53 (MB), peak = 43455.66 (MB)
+    Total number of vias = 1458947.
+
+The stage's high-water mark was 44,498,600 KiB (42.4 GiB), as in run 12,
+against the 40 GiB target. For its first 40 minutes a 2.2 GB timing-view
+session ran beside it (run 12's database, at SS) and the stage was not
+disturbed. The route was slower than run 12's (1:25:26 against 1:15:28)
+with that session's four threads beside its six.
+
+The ECO
+-------
+
+::
+
+    [INFO FLW-0951] ECO before: worst setup 1.8 ps, worst hold -4.6 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0970] threshold swaps, setup round 0: 1 endpoints below 2.0 ps, 1 swaps
+    [INFO FLW-0970] threshold swaps, hold round 0: 1 endpoints below 2.0 ps, 2 swaps
+    [INFO FLW-0971] ECO: 3 threshold swaps
+    [INFO FLW-0951] ECO after threshold swaps: worst setup 3.4 ps, worst hold 2.0 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0952] ECO: no routing needed, session 2 applies the swaps to the routed database as it was
+    [INFO FLW-0956] ECO route: 3 threshold swaps applied to the routed database, nothing to route
+
+    regression/place21751 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL max
+    scan_in_buffer_13 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R min
+    {regression/accumulator\[2\]\[17\]$_SDFFCE_PN0P_} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R min
+
+The hold swaps are run 12's two, on the same path from ``scan_in[13]``.
+
+Sign-off, first invocation
+--------------------------
+
+Step 3, on the ECO database (``FLOW_VARIANT=base_eco``), 2,792 s::
+
+    FAIL  clocks       16 of 17 items passed, 1888 s
+            fail pending/slew/*: nothing fails under the pending row pamlico_cmp:clocks:slew/*: remove the row
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pamlico_cmp (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock slew items themselves passed: ``slew/func/TT`` and
+``slew/shift/TT`` read 33.954 ps (at most 60) at
+``bank[0].bank_update/sum[186]``, 0 of 19,893 pins over. Setup at SS
++3.4 ps (``control/unit_response_data[2]`` to
+``regression/feature_b[17]``), hold +2.9 ps at FF (``scan_in[13]`` to
+``regression/accumulator[2][17]``), port skew of ``clk`` 27.2 ps at SS
+(at most 44.4), and slack, electrical, LVS, DRC, routing, IR, power,
+gatesim, mutants and the rest passed.
+
+The project's own checks on the same database: scan shift passed on all
+16 chains (19,893 flip-flops), the four-state simulation and the UHD frame
+(4,172,302 cycles) passed, ``make routed-check`` passed (utilization
+45.29%, SLVT 15.0%), and ``make clock-report`` gave ``clk`` insertion at the
+registers 382.7 to 492.0 ps (mean 418.8, spread 109.3 ps) at SS and 208.8 to
+279.5 ps (mean 231.6, spread 70.7 ps) at FF, and 4,403 hold buffers, 1,239
+of them feeding only scan inputs.
+
+Sign-off, second invocation
+---------------------------
+
+To be written when step 4 ends.
+
+.. image:: images/13_routed.png
+   :width: 600
+
+What was not checked
+--------------------
+
+* The verdict comes from the second invocation of ``make signoff``, in the
+  build folder that the first one filled; ``make signoff`` from an empty
+  build folder on 011c7e4 was not run as one command. Only signoff/pending
+  and the docs differ between 3004fd6 and 011c7e4, and no flow or ECO
+  stage reads them.
+* The route stage's memory target (40 GiB) is not met (42.4 GiB).
