@@ -124,8 +124,8 @@ between each pair of them) and at one load beyond each end, with the SPEF
 read again after each load is set. The timer's figure is not a straight line
 in the load: it bends where the output buffer's own tables do, it steps in
 places (in run 12 the late clock to output of ``ref_out_data[83]`` at SS rose
-2.3 ps more than its slope between 45 and 46.7 fF), and it scatters by a few
-hundredths of a picosecond. Between two neighbouring timed loads h apart, with
+2.3 ps more than its slope between 45 and 46.7 fF), and it scatters by up to
+about 0.2 ps. Between two neighbouring timed loads h apart, with
 slope s between them and slopes a and b in the intervals on either side, the
 generator bounds the figure's distance from the straight line by
 h·max(|a − s|, |b − s|), which holds for one bend or one step anywhere in the
@@ -134,8 +134,11 @@ the largest bound, over all its tables, while that bound is above 0.4 ps, in
 up to 16 further passes, so each output's tables have an index of their own
 (``index_1`` in each table) that holds the 28 loads and the loads added for
 it. Each table point moves out by the bounds of the two intervals beside it
-and by 0.1 ps more for the scatter, and is then rounded outwards by 5 to
-15 fs. ``make views`` saves the timer's figures of each corner in
+and by 0.3 ps more for the scatter, and is then rounded outwards by 5 to
+15 fs. The scatter margin was set from run 13's check at 15, 25 and 45 fF,
+where flat timing lay up to 0.119 ps (SS) and 0.200 ps (FF) beyond the
+bound, and a margin of 0.1 ps had left two arcs optimistic by 0.011 and
+0.030 ps. ``make views`` saves the timer's figures of each corner in
 build/views/logs, and ``make views-replay`` writes the four libraries again
 from them without timing the design again.
 
@@ -144,14 +147,18 @@ routed netlist with the corner's SPEF, and through the pair of libraries in a
 one-instance wrapper. Both timings take 10 fF on every output and the ideal
 edges of constraints/views.sdc, and the check fails if any input or clock pin
 has a transition above 0 ps in either of them. The outputs are timed again at
-15, 25 and 45 fF, loads between two points of the tables that the generator
-did not time. A setup or hold requirement and a late clock to output must lie
+15, 25, 35.5, 45 and 71.7 fF, loads between two points of the tables that the
+generator did not time; 35.5 and 71.7 fF were added after the scatter margin
+was set, and lie off the loads that the generator's refinement can reach. A setup or hold requirement and a late clock to output must lie
 at or above the flat figure and at most 2 ps above it, and an early clock to
 output at or below it and at most 2 ps below. The check also confirms that
 the timer takes setup and the late arcs from the max library and hold and the
 early arcs from the min library.
 
-No results of this check are given yet (see above).
+``make check-views-swapped`` runs the same check on a copy of the views
+whose FF min library is the max library under the min library's name, and
+passes only if the check fails there on the early clock to output. Results
+on run 13's ECO database are in Runs, 13.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

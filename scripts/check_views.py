@@ -20,9 +20,10 @@ SIDES = ("max", "min")
 # share of the chip's hold margin passes.
 TOLERANCE_PS = 2.0
 # the specification's port load, as in func.sdc, and loads between two points of the tables that the generator
-# did not time
+# did not time (35.5 and 71.7 fF lie off the loads that the generator's halving of an interval can reach in its
+# passes)
 LOAD_FF = 10.0
-BETWEEN_LOADS_FF = (15.0, 25.0, 45.0)
+BETWEEN_LOADS_FF = (15.0, 25.0, 45.0, 35.5, 71.7)
 OBSTRUCTION_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
 

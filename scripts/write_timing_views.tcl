@@ -69,12 +69,15 @@ proc total_capacitance {port} {
 # again at the middle of its interval with the largest bound, over all its tables, while that bound is above
 # refine_above and the interval wider than refine_width, in at most refine_passes further timing passes; all
 # outputs take part in each pass. Each table point then moves out by the bounds of the two intervals beside it
-# and by scatter_margin, the largest amount by which flat timing between two table points lay beyond the bound in
-# run 12 (0.075 ps) with room to spare.
+# and by scatter_margin. The timer's figure scatters: flat timing between two table points lay beyond the bound
+# by up to 0.075 ps in run 12 (SS, 15, 25 and 45 fF) and by up to 0.119 ps at SS and 0.200 ps at FF in run 13
+# (ref_out_data[21], early, 45 fF), where a margin of 0.1 ps left two arcs 0.011 and 0.030 ps optimistic. The
+# margin of 0.3 ps was set from those figures; make check-views also times 35.5 and 71.7 fF, which were not used
+# to set it.
 set refine_passes 16
 set refine_above 0.4
 set refine_width 0.1
-set scatter_margin 0.1
+set scatter_margin 0.3
 
 # one output's timed loads in rising order, and each of its tables' figures in that order
 proc sorted_series {pin} {
