@@ -5,14 +5,18 @@ Pamlico-CMP integration notes
 inside. The chip holds four instances, one for each encode engine. Each
 instance abuts its colour converter on the west and has its result receiver
 and register host on the east, and a neighbour's reference bus enters it on
-the north and leaves on the south. The block is not signed off yet.
+the north and leaves on the south. The block is signed off: the sign-off
+command gave SIGNOFF PASS on run 13's ECO database (Runs, 13 whole run with
+the clock tree's trunk registers moved, and sign-off), from a second
+invocation of make signoff in the build folder of the first.
 
 The measured figures below come from the routed database of run 07 (Runs,
 07 routed design and the first whole sign-off run). That database was built
 from the RTL as at commit 7e4ecac and the flow as at commit d2b8e42, and the
 pin, floorplan, power-grid and constraint scripts that shaped it are the same
-at commit 47cc384. Each section says what was measured and how. The figures
-will be replaced from the final run.
+at commit 47cc384. Each section says what was measured and how. They have
+not yet been measured again on run 13's database, except where a section
+names run 13.
 
 Hand-off views
 --------------
@@ -128,7 +132,7 @@ places (in run 12 the late clock to output of ``ref_out_data[83]`` at SS rose
 about 0.2 ps. Between two neighbouring timed loads h apart, with
 slope s between them and slopes a and b in the intervals on either side, the
 generator bounds the figure's distance from the straight line by
-h·max(|a − s|, |b − s|), which holds for one bend or one step anywhere in the
+h·max(abs(a − s), abs(b − s)), which holds for one bend or one step anywhere in the
 interval. Each output is then timed again at the middle of its interval with
 the largest bound, over all its tables, while that bound is above 0.4 ps, in
 up to 16 further passes, so each output's tables have an index of their own

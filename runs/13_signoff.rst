@@ -1,5 +1,5 @@
 13 whole run with the clock tree's trunk registers moved, and sign-off
-=====================================================================
+======================================================================
 
 Run 13 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean
 checkout of 3004fd6 with an empty build folder and no swap file on the
@@ -126,7 +126,77 @@ of them feeding only scan inputs.
 Sign-off, second invocation
 ---------------------------
 
-To be written when step 4 ends.
+Step 4, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same
+checkout, pulled to 011c7e4, 1 h 5 min. Global and detailed routing were up
+to date; make merged the base variant's GDS again and ran the ECO stage
+again, which read the same figures and took the same three swaps::
+
+    [INFO FLW-0951] ECO before: worst setup 1.8 ps, worst hold -4.6 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0971] ECO: 3 threshold swaps
+    [INFO FLW-0951] ECO after threshold swaps: worst setup 3.4 ps, worst hold 2.0 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0956] ECO route: 3 threshold swaps applied to the routed database, nothing to route
+
+Sign-off on the ECO database::
+
+    PASS  slack        36 of 36 items passed, 1068 s
+    PASS  clocks       16 of 16 items passed, 1833 s
+    PASS  routing      5 of 5 items passed, 2495 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pamlico_cmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that ``--record`` wrote equals the first invocation's. They
+are taken into runs/signoff.csv. Against run 07's figures: setup slack
+-4.5 to +3.4 ps and hold slack -8.4 to +2.9 ps (the banks' setup
+uncertainty and the fanout split from run 10, the functional hold pass, and
+the ECO's swaps); cell area 19,386.9 to 19,685 um² (+1.5%), wire length
+929,780 to 980,170 um (+5.4%) and power at TT 72.0 to 75.3 mW (+4.6%), with
+the hold buffers of the functional hold pass (3,123 in this run) and the
+fanout split as the main additions. The shares of area, wire and power
+that each change took were not measured apart.
+
+The project's own checks passed again on the same database (scan shift,
+four-state, UHD frame, routed check, clock report: the same figures as
+above). The command ended with exit status 0.
+
+Hand-off views
+--------------
+
+``make -j 2 views`` of bbb06fa on the ECO database (written by step 3),
+58 minutes for both corners side by side beside step 4: 16 refinement
+passes at each corner, 5,150 loads added at 405 outputs at SS and 4,124 at
+365 outputs at FF. ``make check-views`` then failed 2 items, one arc
+optimistic at each corner::
+
+    FAIL ss:clock_to_output_at_15fF: ... model minus flat -0.011 to +0.705 ps ..., worst at ref_out_data[224] clk rise (model 572.46, flat 572.48), 1 optimistic, 0 beyond 2.0 ps
+    FAIL ff:clock_to_output_early_at_45fF: ... model minus flat -0.584 to +0.030 ps ..., worst at ref_out_data[21] clk fall (model 360.60, flat 360.57), 1 optimistic, 0 beyond 2.0 ps
+
+At those loads flat timing lay 0.119 ps (SS) and 0.200 ps (FF) beyond the
+generator's bound on the straight line between the two timed loads around
+them, on curves that are straight to within 0.014 and 0.033 ps there: the
+timer's own scatter, above the 0.1 ps margin. The margin went to 0.3 ps
+(8eac6bd), the libraries were written again from the saved figures (``make
+views-replay``), and the check, which now also times 35.5 and 71.7 fF, ran
+again::
+
+    PASS ss:clock_to_output_at_35.5fF: ... model minus flat +0.305 to +1.800 ps ..., 0 optimistic, 0 beyond 2.0 ps
+    FAIL ss:clock_to_output_at_71.7fF: ... model minus flat +0.305 to +4.720 ps ..., worst at ref_out_data[138] clk fall (model 642.09, flat 637.37), 0 optimistic, ...
+    FAIL ss:clock_to_output_early_at_71.7fF: ... model minus flat -4.722 to -0.306 ps ...
+    FAIL ff:clock_to_output_at_71.7fF: ... model minus flat +0.305 to +4.706 ps ...
+    FAIL ff:clock_to_output_early_at_71.7fF: ... model minus flat -4.708 to -0.160 ps ...
+    FAIL copy:pamlico_cmp.gds: same bytes as .../base_eco/6_final.gds
+
+Setup, hold and the clock to output at 10, 15, 25, 35.5 and 45 fF pass at
+both corners, and no arc is optimistic at any load. At 71.7 fF the timer's
+late clock to output of ``ref_out_data[138]`` steps 4.5 ps between 71.719
+and 71.771 fF (637.41 to 641.92 ps at SS, with a slope of 1.98 to 2.04 ps
+per fF either side), which the refinement had found; the table points
+beside the step move out by the step's height, so the line between 71.667
+and 71.719 fF stands up to 4.7 ps out at 71.7 fF. The GDS copy fails
+because step 4 merged the GDS again after the views were written. The
+check's failure on a bad model was shown with ``make
+check-views-swapped``::
+
+    FAIL ff:clock_to_output_early: 810 arcs, flat 103.9 to 375.4 ps, model minus flat +3.327 to +120.120 ps (early: allowed -2.0 to 0), worst at reg_rdata[21] cfg_clk fall (model 230.72, flat 110.60), 810 ...
 
 .. image:: images/13_routed.png
    :width: 600
@@ -138,5 +208,13 @@ What was not checked
   build folder that the first one filled; ``make signoff`` from an empty
   build folder on 011c7e4 was not run as one command. Only signoff/pending
   and the docs differ between 3004fd6 and 011c7e4, and no flow or ECO
-  stage reads them.
+  stage reads them; the ECO and every recorded figure repeated exactly.
 * The route stage's memory target (40 GiB) is not met (42.4 GiB).
+* The views' check times five loads between table points. Around each of
+  the timer's steps the tables stand more than 2 ps out over a narrow load
+  window: 265 of 1,620 output tables at SS and 264 at FF have table points
+  more than 2 ps from the timer's own figures, over windows of 0.47 fF in
+  all at the median and 23.3 fF at most (one SS table 2.4 ps out between
+  66.7 and 73.3 fF); a probe on the saved figures and the final libraries.
+* The scatter margin of 0.3 ps rests on this run's and run 12's figures at
+  five loads; a larger scatter elsewhere would leave an arc optimistic.

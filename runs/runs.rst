@@ -31,32 +31,36 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       detailed                                                after
                       route not                                               first
                       finished                                                pass
-07     7e4ecac    4   GDS, whole     -4.5      -4.6      -8.4      0         0        131,795  28,787
+07     7e4ecac    4   GDS, whole     -4.5      -4.6      -8.4       0         0        131,795  28,787
                       sign-off run
-08     7e4ecac    4   ECO repair,    not run   not run   not run   not run   not run  131,795  28,787
+08     7e4ecac    4   ECO repair,    not run   not run   not run    not run   not run  131,795  28,787
                       ECO route
                       killed (out
                       of memory)
-09     7e4ecac    4   GDS, ECO       +17.6     0.0       -4.6      0         0        131,795  28,787
+09     7e4ecac    4   GDS, ECO       +17.6     0.0       -4.6       0         0        131,795  28,787
                       route killed
                       (out of
                       memory)
-10     7e4ecac    4   detailed       +5.6      0.0       +7.0      0         not run  131,795  28,787
-                      route, machine
+10     7e4ecac    4   detailed       +5.6      0.0       +7.0       0         not run  131,795  28,787
+                      route,
+                      machine
                       shut down
-11     7e4ecac    4   detailed       +5.6      0.0       +7.0      0         not run  131,795  28,787
-                      route, machine
+11     7e4ecac    4   detailed       +5.6      0.0       +7.0       0         not run  131,795  28,787
+                      route,
+                      machine
                       restarted
-12     7e4ecac    4   GDS, ECO by    +6.2      0.0       +3.2      0         0        131,795  28,787
+12     7e4ecac    4   GDS, ECO by    +6.2      0.0       +3.2       0         0        131,795  28,787
                       threshold
                       swaps, whole
                       sign-off run
                       (clock slew
                       fails)
-13     7e4ecac    4   GDS, ECO by    +3.4      0.0       +2.9      0         0        131,795  28,787
+13     7e4ecac    4   GDS, ECO by    +3.4      0.0       +2.9       0         0        131,795  28,787
                       threshold
                       swaps, whole
                       sign-off run
+                      (SIGNOFF
+                      PASS)
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
