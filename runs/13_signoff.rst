@@ -198,6 +198,22 @@ check-views-swapped``::
 
     FAIL ff:clock_to_output_early: 810 arcs, flat 103.9 to 375.4 ps, model minus flat +3.327 to +120.120 ps (early: allowed -2.0 to 0), worst at reg_rdata[21] cfg_clk fall (model 230.72, flat 110.60), 810 ...
 
+Release run
+-----------
+
+``signoff run signoff/pamlico_cmp.toml -D variant=base_eco --release`` with
+an --out of its own, in the same checkout and build folder. The first,
+on 8eac6bd, whose runs/signoff.csv still held run 07's figures, failed only
+the record check::
+
+    FAIL  record       21 of 23 items passed, 0 s
+            fail power_mw: 75.29, recorded as 72.001 (within 1.44)
+            fail wire_length_um: 9.8017e+05, recorded as 9.2978e+05 (within 1.86e+04)
+    SIGNOFF FAIL pamlico_cmp (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second ran on 208024f, which holds run 13's figures in
+runs/signoff.csv. It had not ended when this section was written.
+
 .. image:: images/13_routed.png
    :width: 600
 
