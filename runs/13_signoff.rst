@@ -212,7 +212,12 @@ the record check::
     SIGNOFF FAIL pamlico_cmp (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The second ran on 208024f, which holds run 13's figures in
-runs/signoff.csv. It had not ended when this section was written.
+runs/signoff.csv, at -j 12::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pamlico_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is declared from it (README, Release 1.1).
 
 .. image:: images/13_routed.png
    :width: 600
