@@ -316,20 +316,100 @@ if {[info exists replay]} {
   close $dump
 }
 
-# Table values: the figures at the table points (every timed load of the output but the two beyond the table's
-# ends), each moved out by the larger bound of the intervals beside it and by scatter_margin, and rounded outwards.
-proc table_values {loads figures side kind} {
-  global largest_shift scatter_margin
-  set sign [expr {$side eq "max" ? 1.0 : -1.0}]
-  set bends [bends $loads $figures]
-  set values {}
-  for {set j 0} {$j < [llength $loads] - 2} {incr j} {
-    set shift [expr {max([lindex [concat 0.0 $bends] $j], [lindex [concat $bends 0.0] $j]) + $scatter_margin}]
-    set value [expr {[lindex $figures [expr {$j + 1}]] + $sign * $shift}]
-    lappend values [expr {$side eq "max" ? [round_late $value] : [round_early $value]}]
-    dict set largest_shift $kind $side [expr {max([dict get $largest_shift $kind $side], $shift)}]
+# Table values. Each interval between two table points (every timed load of the output but the two beyond the
+# table's ends) has its bound h max(|a - s|, |b - s|) from bends. Where that bound is at most step_above, both of
+# the interval's ends move out by it, as in run 13's views. Where it is larger, the interval holds a step or a sharp
+# bend, and each end moves out by the part of the bound that its own side needs: with one bend or step at any
+# point p of the interval, the figure runs at slope a from the left end to p and at slope b from p to the right end,
+# so it lies above the straight line by up to h (a - s) left of p and h (s - b) right of p, and below it by up to
+# h (s - a) and h (b - s). A line raised by h max(0, s - b) at the left end and h max(0, a - s) at the right end
+# covers the first two, and one lowered by h max(0, b - s) and h max(0, s - a) the other two. In run 13's views
+# both ends of the interval around a 4.5 ps step moved out by the whole step, and the tables stood 4.7 ps out at
+# 71.7 fF. Each table point then moves out by the larger of the two intervals' needs at it and by scatter_margin.
+# Where one interval needs more than step_above over the other at a point, a guard point goes into the other
+# interval guard_width from it, on that interval's own moved line, so that the larger move reaches no further
+# into the neighbouring interval than guard_width. The guard point's value comes from the two timed loads around
+# it under the same bound as every other table point; it is not timed itself. Tables therefore have index points
+# of their own, each a subset of the output's timed loads with the guard points added.
+set step_above 1.0
+set guard_width 0.001
+
+# the moves that one interval needs at its left and right ends: the interval's loads, figures and the slopes on its
+# left and right, for the max or min library
+proc interval_moves {low high low_figure high_figure left right side} {
+  global step_above
+  set width [expr {$high - $low}]
+  set slope [expr {($high_figure - $low_figure) / $width}]
+  set bound [expr {$width * max(abs($left - $slope), abs($right - $slope))}]
+  if {$bound <= $step_above} {
+    return [list $bound $bound]
   }
-  return $values
+  if {$side eq "max"} {
+    return [list [expr {$width * max(0.0, $slope - $right)}] [expr {$width * max(0.0, $left - $slope)}]]
+  }
+  return [list [expr {$width * max(0.0, $right - $slope)}] [expr {$width * max(0.0, $slope - $left)}]]
+}
+
+proc rounded {side value} {
+  return [expr {$side eq "max" ? [round_late $value] : [round_early $value]}]
+}
+
+# a table's index and values, from an output's sorted timed loads and one series of figures
+proc table_values {loads figures side kind} {
+  global largest_shift scatter_margin step_above guard_width
+  set sign [expr {$side eq "max" ? 1.0 : -1.0}]
+  set count [llength $loads]
+  set slopes {}
+  for {set k 0} {$k < $count - 1} {incr k} {
+    lappend slopes [expr {([lindex $figures [expr {$k + 1}]] - [lindex $figures $k]) /
+                          ([lindex $loads [expr {$k + 1}]] - [lindex $loads $k])}]
+  }
+  # moves of the intervals inside the table, k from 1 to count - 3, at their left and right ends
+  set left_move [dict create]
+  set right_move [dict create]
+  for {set k 1} {$k < $count - 2} {incr k} {
+    lassign [interval_moves [lindex $loads $k] [lindex $loads [expr {$k + 1}]] [lindex $figures $k] \
+               [lindex $figures [expr {$k + 1}]] [lindex $slopes [expr {$k - 1}]] [lindex $slopes [expr {$k + 1}]] \
+               $side] at_left at_right
+    dict set left_move $k $at_left
+    dict set right_move $k $at_right
+  }
+  set index {}
+  set values {}
+  for {set j 1} {$j < $count - 1} {incr j} {
+    set from_left [expr {[dict exists $right_move [expr {$j - 1}]] ? [dict get $right_move [expr {$j - 1}]] : 0.0}]
+    set from_right [expr {[dict exists $left_move $j] ? [dict get $left_move $j] : 0.0}]
+    set load [lindex $loads $j]
+    set shift [expr {max($from_left, $from_right) + $scatter_margin}]
+    dict set largest_shift $kind $side [expr {max([dict get $largest_shift $kind $side], $shift)}]
+    # a guard point in the interval on the left, on that interval's own moved line
+    if {$from_right - $from_left > $step_above && [dict exists $left_move [expr {$j - 1}]]} {
+      set low [lindex $loads [expr {$j - 1}]]
+      if {$load - $low > 2 * $guard_width} {
+        set guard [expr {$load - $guard_width}]
+        set t [expr {($guard - $low) / ($load - $low)}]
+        set line [expr {[lindex $figures [expr {$j - 1}]] + $t * ([lindex $figures $j] - [lindex $figures [expr {$j - 1}]])}]
+        set move [expr {(1.0 - $t) * [dict get $left_move [expr {$j - 1}]] + $t * $from_left + $scatter_margin}]
+        lappend index [format %.4f $guard]
+        lappend values [rounded $side [expr {$line + $sign * $move}]]
+      }
+    }
+    lappend index $load
+    lappend values [rounded $side [expr {[lindex $figures $j] + $sign * $shift}]]
+    # a guard point in the interval on the right
+    if {$from_left - $from_right > $step_above && [dict exists $left_move $j]} {
+      set high [lindex $loads [expr {$j + 1}]]
+      if {$high - $load > 2 * $guard_width} {
+        set guard [expr {$load + $guard_width}]
+        set t [expr {($guard - $load) / ($high - $load)}]
+        set line [expr {[lindex $figures $j] + $t * ([lindex $figures [expr {$j + 1}]] - [lindex $figures $j])}]
+        set move [expr {(1.0 - $t) * $from_right + $t * [dict get $right_move $j] + $scatter_margin}]
+        lappend index [format %.4f $guard]
+        lappend values [rounded $side [expr {$line + $sign * $move}]]
+      }
+    }
+  }
+  return [list $index $values]
 }
 
 # liberty
@@ -381,7 +461,6 @@ proc write_pin {out indent pin direction side} {
         error "$pin: table load $load fF was not timed"
       }
     }
-    set index "$indent        index_1(\"[join [lrange $loads 1 end-1] {, }]\");"
     set sorted {}
     foreach item $series {
       dict set sorted {*}[lrange $item 0 3] [lindex $item end]
@@ -395,14 +474,14 @@ proc write_pin {out indent pin direction side} {
       puts $out "$indent      related_pin : \"[dict get $clock_pin $clock]\";"
       puts $out "$indent      timing_type : rising_edge;"
       dict for {edge figures} $edges {
-        puts $out "$indent      cell_$edge\(load\) \{"
-        puts $out $index
-        puts $out "$indent        values(\"[join [table_values $loads [dict get $sorted delay $clock $side $edge] $side delay] {, }]\");"
-        puts $out "$indent      \}"
-        puts $out "$indent      ${edge}_transition(load) \{"
-        puts $out $index
-        puts $out "$indent        values(\"[join [table_values $loads [dict get $sorted transition {} $side $edge] $side transition] {, }]\");"
-        puts $out "$indent      \}"
+        foreach {group kind series} [list cell_$edge delay [dict get $sorted delay $clock $side $edge] \
+                                       ${edge}_transition transition [dict get $sorted transition {} $side $edge]] {
+          lassign [table_values $loads $series $side $kind] index values
+          puts $out "$indent      $group\(load\) \{"
+          puts $out "$indent        index_1(\"[join $index {, }]\");"
+          puts $out "$indent        values(\"[join $values {, }]\");"
+          puts $out "$indent      \}"
+        }
       }
       puts $out "$indent    \}"
     }
