@@ -162,6 +162,22 @@ def interpolate(index, values, x):
     return values[i - 1] + (values[i] - values[i - 1]) * (x - low) / (high - low)
 
 
+def early_above_late(early, late):
+    """Whether an early table stands above its late table anywhere between their first and last index points.
+    The tables may have indexes of their own (the generator adds guard points), and both are straight between
+    their points, so comparing them at every point of either index is exact."""
+    (early_index, early_values), (late_index, late_values) = early, late
+    if early_index is None or late_index is None:
+        return early_index != late_index or early_values[0] > late_values[0]
+    low = max(early_index[0], late_index[0])
+    high = min(early_index[-1], late_index[-1])
+    if (early_index[0], early_index[-1]) != (late_index[0], late_index[-1]):
+        return True
+    points = sorted(x for x in set(early_index) | set(late_index) if low <= x <= high)
+    return any(interpolate(early_index, early_values, x) > interpolate(late_index, late_values, x) + 1e-9
+               for x in points)
+
+
 def read_liberty_model(path):
     root = parse_liberty(path)
     library = only([group for group in root.groups if group.kind == "library"], f"{path} library")
@@ -734,8 +750,8 @@ def main():
         # one cell in two files: the same arcs, the same checks and insertion delay, and no early table above its late one
         constraint_keys = [key for key in late["arcs"] if key[0] != "output"]
         differing = [key for key in constraint_keys if early["arcs"].get(key) != late["arcs"][key]]
-        crossed = [key for key, (index, values) in early["arcs"].items() if key[0] == "output" and key in late["arcs"]
-                   and (index != late["arcs"][key][0] or any(a > b for a, b in zip(values, late["arcs"][key][1])))]
+        crossed = [key for key, table in early["arcs"].items() if key[0] == "output" and key in late["arcs"]
+                   and early_above_late(table, late["arcs"][key])]
         report(f"{corner}:min_max_pair",
                set(early["arcs"]) == set(late["arcs"]) and early["buses"] == late["buses"] and not differing
                and not crossed,
