@@ -137,11 +137,23 @@ interval. Each output is then timed again at the middle of its interval with
 the largest bound, over all its tables, while that bound is above 0.4 ps, in
 up to 16 further passes, so each output's tables have an index of their own
 (``index_1`` in each table) that holds the 28 loads and the loads added for
-it. Each table point moves out by the bounds of the two intervals beside it
-and by 0.3 ps more for the scatter, and is then rounded outwards by 5 to
-15 fs. The scatter margin was set from run 13's check at 15, 25 and 45 fF,
-where flat timing lay up to 0.119 ps (SS) and 0.200 ps (FF) beyond the
-bound, and a margin of 0.1 ps had left two arcs optimistic by 0.011 and
+it. Where an interval's bound is 1 ps or less, both of its ends move out by
+it. A larger bound marks a step or a sharp bend, and there each end moves out
+only by what its own side needs: with the figure running at slope a from the
+left end to the step and at slope b from the step to the right end, the late
+table's left end rises by h·max(0, s − b) and its right end by
+h·max(0, a − s), and the early table's left end falls by h·max(0, b − s) and
+its right end by h·max(0, s − a). Each table point moves out by the larger of
+the two intervals' moves at it, and by 0.3 ps more for the scatter, and is
+then rounded outwards by 5 to 15 fs. Where one interval moves a point more
+than 1 ps further than the interval on its other side, the table gets a
+guard point 0.001 fF into that other interval, on that interval's own moved
+line, so the large move stays inside the step's interval. A guard point is
+not timed: its value comes from the two timed loads around it under the same
+bound as any other point. The scatter margin was set from run 13's check at
+15, 25 and 45 fF, where flat timing lay up to 0.119 ps (SS) and 0.200 ps
+(FF) beyond the bound, and a margin of 0.1 ps had left two arcs optimistic
+by 0.011 and
 0.030 ps. ``make views`` saves the timer's figures of each corner in
 build/views/logs, and ``make views-replay`` writes the four libraries again
 from them without timing the design again.
@@ -157,12 +169,16 @@ was set, and lie off the loads that the generator's refinement can reach. A setu
 at or above the flat figure and at most 2 ps above it, and an early clock to
 output at or below it and at most 2 ps below. The check also confirms that
 the timer takes setup and the late arcs from the max library and hold and the
-early arcs from the min library.
+early arcs from the min library, and that no early clock-to-output table
+stands above its late one at any point of either table's index.
 
 ``make check-views-swapped`` runs the same check on a copy of the views
 whose FF min library is the max library under the min library's name, and
 passes only if the check fails there on the early clock to output. Results
-on run 13's ECO database are in Runs, 13.
+on run 13's ECO database are in Runs, 13 whole run with the clock tree's
+trunk registers moved, and sign-off: first with the generator of 8eac6bd,
+then with that of b5a90ef, which moves only the unsafe side of a step and
+adds guard points.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -222,6 +222,46 @@ Release 1.1 is declared from it (README, Release 1.1).
 .. image:: images/13_routed.png
    :width: 600
 
+Hand-off views with step-side moves
+-----------------------------------
+
+After the release, the generator moves only the side of a step that the
+step makes unsafe and adds a guard point 0.001 fF beside it (b5a90ef; the
+method is in Pamlico-CMP integration notes, Timing models). ``make -j 2 views
+NUM_CORES=3`` of b5a90ef on the same ECO database, beside the first hour of
+run 14, took 50 minutes; its saved figures are byte for byte those of the
+views above, and its libraries equal the ones that ``make views-replay``
+writes from those figures. The min-max pairing item of the check compared
+the two libraries' tables point by point, which no longer holds when a
+table has guard points of its own: it failed on 244 (SS) and 241 (FF)
+tables whose indexes differ. It now compares each early table with its late
+one at every point of either index (83cf6bc), and on a copy with one early
+point 2 ps above the late table it fails. ``make check-views`` of 83cf6bc
+then passed all 65 items::
+
+    PASS copy:pamlico_cmp.gds: same bytes as .../base_eco/6_final.gds
+    PASS ss:min_max_pair: 2650 and 2650 arcs; checks and insertion delay differing at 0 []; early clock-to-output tables above late ones 0 []
+    PASS ss:clock_to_output_at_71.7fF: 810 arcs, flat 337.7 to 798.6 ps, model minus flat +0.305 to +0.943 ps ..., 0 optimistic, 0 beyond 2.0 ps
+    PASS ss:clock_to_output_early_at_71.7fF: 810 arcs, flat 304.8 to 780.5 ps, model minus flat -1.904 to -0.306 ps ..., worst at ref_out_data[138] clk fall (model 616.57, flat 618.48), 0 optimistic, 0 beyond 2.0 ps
+    PASS ff:clock_to_output_at_71.7fF: 810 arcs, flat 189.5 to 482.9 ps, model minus flat +0.305 to +1.240 ps ..., 0 optimistic, 0 beyond 2.0 ps
+    PASS ff:clock_to_output_early_at_71.7fF: 810 arcs, flat 172.2 to 470.3 ps, model minus flat -1.896 to -0.160 ps ..., worst at ref_out_data[138] clk fall (model 373.19, flat 375.09), 0 optimistic, 0 beyond 2.0 ps
+    check_views: PASS
+
+Setup and hold stay at +0.005 to +0.015 ps over flat, and the clock to
+output at 10, 15, 25, 35.5 and 45 fF within +0.17 to +1.40 ps (late) and
+-1.24 to -0.16 ps (early) at both corners. The same probe as above, on the
+new libraries: 260 of 1,620 output tables at SS and 262 at FF have points
+more than 2 ps from the timer's own figures, over windows of 0.11 fF in all
+at the median and 6.7 fF at most (SS, ``ref_out_data[28]`` early fall,
+2.05 ps out at 70 fF).
+
+``make check-views-swapped`` on these views failed the copy's early clock
+to output, as it must::
+
+    FAIL ff:clock_to_output_early: 810 arcs, flat 103.9 to 375.4 ps, model minus flat +3.527 to +120.320 ps (early: allowed -2.0 to 0), worst at reg_rdata[21] cfg_clk fall (model 230.92, flat 110.60), 810 optimistic, 0 beyond 2.0 ps
+
+The ``views_clock_to_output`` row has left signoff/pending.
+
 What was not checked
 --------------------
 
@@ -231,11 +271,13 @@ What was not checked
   and the docs differ between 3004fd6 and 011c7e4, and no flow or ECO
   stage reads them; the ECO and every recorded figure repeated exactly.
 * The route stage's memory target (40 GiB) is not met (42.4 GiB).
-* The views' check times five loads between table points. Around each of
+* The views' check times six loads between table points. Around each of
   the timer's steps the tables stand more than 2 ps out over a narrow load
-  window: 265 of 1,620 output tables at SS and 264 at FF have table points
-  more than 2 ps from the timer's own figures, over windows of 0.47 fF in
-  all at the median and 23.3 fF at most (one SS table 2.4 ps out between
-  66.7 and 73.3 fF); a probe on the saved figures and the final libraries.
+  window: with the generator of 8eac6bd, 265 of 1,620 output tables at SS
+  and 264 at FF had table points more than 2 ps from the timer's own
+  figures, over windows of 0.47 fF in all at the median and 23.3 fF at most
+  (one SS table 2.4 ps out between 66.7 and 73.3 fF); with that of b5a90ef,
+  260 and 262 tables, 0.11 fF at the median and 6.7 fF at most; a probe on
+  the saved figures and the final libraries.
 * The scatter margin of 0.3 ps rests on this run's and run 12's figures at
   five loads; a larger scatter elsewhere would leave an arc optimistic.
