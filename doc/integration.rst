@@ -5,10 +5,12 @@ Pamlico-CMP integration notes
 inside. The chip holds four instances, one for each encode engine. Each
 instance abuts its colour converter on the west and has its result receiver
 and register host on the east, and a neighbour's reference bus enters it on
-the north and leaves on the south. The block is signed off: the sign-off
-command gave SIGNOFF PASS on run 13's ECO database (Runs, 13 whole run with
-the clock tree's trunk registers moved, and sign-off), from a second
-invocation of make signoff in the build folder of the first.
+the north and leaves on the south. The block is signed off: one make
+signoff from an empty build folder on commit 40e9134 gave SIGNOFF PASS
+(Runs, 14 one make signoff from an empty build folder), on an ECO database
+whose netlist and extracted wires equal those of run 13 (Runs, 13 whole run
+with the clock tree's trunk registers moved, and sign-off), where the
+hand-off views were written.
 
 The measured figures below come from the routed database of run 07 (Runs,
 07 routed design and the first whole sign-off run). That database was built

@@ -61,6 +61,16 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       sign-off run
                       (SIGNOFF
                       PASS)
+14     7e4ecac    4   GDS, ECO by    +3.4      0.0       +2.9       0         0        131,795  28,787
+                      threshold
+                      swaps, one
+                      make signoff
+                      from an
+                      empty build
+                      folder on
+                      40e9134
+                      (SIGNOFF
+                      PASS)
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
@@ -73,7 +83,8 @@ memory <08_first_eco.rst>`_, `09 closure run from an empty build folder
 <09_closure.rst>`_, `10 second closure round <10_closure.rst>`_, `11 repeat
 of run 10, lost in detailed routing <11_lost_route.rst>`_, `12 whole run,
 threshold-swap ECO and sign-off <12_signoff.rst>`_, `13 whole run with the
-clock tree's trunk registers moved, and sign-off <13_signoff.rst>`_. Run 09's slack is the
+clock tree's trunk registers moved, and sign-off <13_signoff.rst>`_, `14 one
+make signoff from an empty build folder <14_signoff.rst>`_. Run 09's slack is the
 ECO stage's reading of the routed design on extracted wires with the flow's
 constraints, since its sign-off run did not come from make signoff. Runs 10
 and 11 give the flow's own view at global route, since neither reached its
