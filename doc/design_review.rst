@@ -152,3 +152,126 @@ The following cases held under the plan's rules:
 
 The IR-drop budget was not recomputed, because it depends on the chip's bump
 pattern over the block.
+
+Revision 2
+----------
+
+The revision 2 plan (the stall count and ``ID`` version 2) was reviewed
+before its RTL was written, against the requirements alone, by working
+cycle-level cases through it. The review found nothing serious. Rows T1 to
+T12 give its findings, each with the change made to the plan and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 35 15
+
+   * - id
+     - failing or unclear case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A read carried out at the edge that accepts a ``sample_last`` beat
+       cannot be told from the ports from a read one edge before or after,
+       so a design that copies the count one edge late passes every port
+       check.
+     - minor
+     - The row states the edge rule and that, seen from the ports, the
+       order is free. The single edge is listed among the outcomes without a
+       bench check. The RTL copies the count at that edge, and sign-off's
+       equivalence holds the routed netlist to the RTL.
+     - stall_count (a read swept across the edge, under the bench's
+       assumption on the handshake), sign-off equivalence
+   * - T2
+     - "The count of the frame before" is wrong after ``rst_n``, when no
+       frame has closed or the frame before was abandoned.
+     - minor
+     - The register holds the count of the last frame whose ``sample_last``
+       beat was accepted since ``rst_n``, or 0.
+     - stall_count
+   * - T3
+     - "Ingest closes" named both the acceptance of the ``sample_last`` beat
+       and the fall of ``STATUS`` bit 4 a few cycles later.
+     - minor
+     - The update is tied to the acceptance of the ``sample_last`` beat
+       throughout, and the interface manual says that bit 4 falls after it.
+     - stall_count
+   * - T4
+     - The plan gave no source for a frame's expected count, which depends on
+       the source's gaps and the block's timing and which the reference
+       model cannot predict from the samples.
+     - minor
+     - The testbench counts stall cycles with a monitor on the sample port,
+       and the reference model gains the count as a function of the port's
+       cycles. The random source drops ``sample_valid`` during stalls.
+     - every run that reads ``STALL_COUNT``, random
+   * - T5
+     - Saturation needs more than 2^29 beats in one frame, which no bench
+       frame can hold.
+     - minor
+     - The register changes only at the ``sample_last`` beat, also when
+       saturated. Saturation is listed among the outcomes without a bench
+       check.
+     - none in the bench
+   * - T6
+     - A frame opens at the edge that raises ``sample_ready``, so a term
+       that excludes cycles before the first beat never acts, and no stall
+       can follow the first beat at once.
+     - note
+     - The stall term is the open frame, ``sample_valid`` and a low
+       ``sample_ready``. The interface manual states when ``sample_ready``
+       rises.
+     - stall_count (``sample_valid`` held high before first beats)
+   * - T7
+     - The cycle identity of a frame fails if the saturated register is read
+       as the number of stall cycles.
+     - note
+     - The identity names the stall cycles, which ``STALL_COUNT`` gives while
+       they are below 2^32 - 1.
+     - stall_count
+   * - T8
+     - Software cannot always tell to which frame a count belongs, because
+       the next frame can reach its ``sample_last`` beat two edges after the
+       last result beat.
+     - minor
+     - The interface manual names the window in which a count belongs to
+       one frame (``STATUS`` bit 3 at 1).
+     - stall_count
+   * - T9
+     - A revision-1 driver that compares the whole ``ID`` rejects revision 2,
+       and the outcome of a write to a read-only register was not stated.
+     - minor
+     - The interface manual states that revision 2 is a superset, how a
+       driver checks ``ID``, and that a write to a read-only register has no
+       effect.
+     - results, stall_count
+   * - T10
+     - The count is fed from the sample pins with no register stage, about
+       506 ps after the input budget, into a routed database.
+     - minor
+     - The counter is clocked by the ingest's clock and placed beside the
+       ingest, and its paths are timed at sign-off with the port budgets.
+     - sign-off timing
+   * - T11
+     - The plan did not name the ECO's own sign-off configuration, its
+       ``[frozen]`` table or its targets.
+     - minor
+     - Revision 2 has its own configuration with the same limits, a
+       ``[frozen]`` table on release 1.1's database and its own targets
+       (Pamlico-CMP integration notes, Revision 2).
+     - make signoff
+   * - T12
+     - "Without bank conflicts" did not cover a lane held for a bank's write
+       slot.
+     - note
+     - A frame gives 0 when no lane of it is held inside the block, for
+       either cause.
+     - one_cell, directed
+
+Under the plan's rules the reviewer found these cases to hold: the one-cell
+frame and the one-beat frame (0), a frame in which every beat waits, gaps
+before and between beats, a stall just before the ``sample_last`` beat,
+``rst_n`` in mid-frame and during the end of frame, ``cfg_rst_n`` alone,
+two frames back to back, and ``sample_valid`` held high before a frame's
+first beat.

@@ -366,8 +366,8 @@ own edge. The host must not withdraw a request outside a reset.
    * - 0x00
      - ``ID``
      - RO
-     - 0x434D5001
-     - [31:8] 0x434D50 ("CMP"), [7:0] version 1
+     - 0x434D5002
+     - [31:8] 0x434D50 ("CMP"), [7:0] version 2 (revision 1: 0x434D5001)
    * - 0x01
      - ``PARAMS``
      - RO
@@ -409,7 +409,14 @@ own edge. The host must not withdraw a request outside a reset.
      - RO
      - 0x00000000
      - frames whose last result beat was accepted, wraps at 2^32
-   * - 0x09 to 0x3F
+   * - 0x09
+     - ``STALL_COUNT``
+     - RO
+     - 0x00000000
+     - stall cycles of the last frame whose ``sample_last`` beat was
+       accepted since ``rst_n``, saturates at 2^32 - 1 (revision 2,
+       revision 1 reads 0)
+   * - 0x0A to 0x3F
      -
      -
      -
@@ -458,6 +465,45 @@ cannot be read. The committed set resets to the staged reset values.
 
 Writing 1 to bit 0 or 1 clears it. Both bits are set before the frame that
 sets them sends its first result beat.
+
+``STALL_COUNT`` counts the ``clk`` cycles of a frame in which
+``sample_valid`` is 1 and ``sample_ready`` is 0, from the edge that accepts
+the frame's first beat to the edge that accepts its ``sample_last`` beat.
+Cycles before the first beat and after the ``sample_last`` beat are not
+counted, and neither are gaps with ``sample_valid`` at 0. ``sample_ready``
+rises one edge after ``STATUS`` bit 4 and stays 1 until the frame's first
+beat is accepted, and the first stall can come only a few cycles after the
+first beat. At the edge that accepts the
+``sample_last`` beat the frame's count is copied to ``STALL_COUNT``, also
+when it has saturated, and the next frame's count starts from zero. The
+register therefore holds the count of the last frame whose ``sample_last``
+beat was accepted since ``rst_n``, or 0 if there was none. The count of the
+frame in progress cannot be read. The count stops at 2^32 - 1, which only a
+frame that also sets ``overflow`` can reach. ``rst_n`` clears both the
+register and the count in progress.
+
+A frame gives 0 when no lane of it is held inside the block, whether for a
+lane of the same bank or for a bank's write slot (see Requests that meet).
+The one-cell frame is such a frame. From the edge that accepts a frame's
+first beat to the edge that accepts its ``sample_last`` beat, a frame of N
+beats takes N - 1 cycles, plus its stall cycles, plus the cycles in which the
+source held ``sample_valid`` at 0. ``STALL_COUNT`` gives the stall cycles
+while they are below 2^32 - 1.
+
+``STATUS`` bit 4 (``ingest_open``) falls a few cycles after the
+``sample_last`` beat is accepted, when the frame's last lane is issued, so a
+read of ``STALL_COUNT`` made after it falls returns the finished frame's
+count. While ``STATUS`` bit 3 (``end_of_frame``) is 1, ``STALL_COUNT``
+belongs to the frame in its end of frame and output. That window lasts at
+least the fixed end-of-frame time plus 520 cycles, and a driver that needs
+every frame's count reads it there. Once the last result beat is accepted,
+the next frame can reach its ``sample_last`` beat two edges later.
+
+Revision 1 has no ``STALL_COUNT`` and reads 0 at 0x09. Revision 2 is a
+superset of revision 1, and a driver tells them apart by ``ID`` [7:0]. A
+driver should check ``ID`` [31:8] and accept a version of 1 or more. A write
+to a read-only register (``ID``, ``PARAMS``, ``FRAME_COUNT``,
+``STALL_COUNT``) is acknowledged and has no effect.
 
 Frame sequence
 --------------
@@ -663,6 +709,31 @@ carried out (see Register port).
        ports the order is free, so a read that overlaps a change returns the
        value before or after it, and ``FRAME_COUNT`` never goes back.
      - ``results``
+   * - A read of ``STALL_COUNT`` is carried out at the edge that accepts a
+       ``sample_last`` beat.
+     - The read returns the value from before the edge: the count of the
+       frame before, or 0 if no frame was accepted to its end since
+       ``rst_n``. A read one edge later returns the closing frame's count.
+       Seen from the ports the order is free, so a read that overlaps the
+       acceptance returns the previous count or the closing frame's count,
+       and never another value.
+     - ``stall_count``
+   * - ``rst_n`` arrives in mid-frame, after stalls have been counted.
+     - The count in progress and ``STALL_COUNT`` are cleared, and the
+       abandoned frame's stalls are never reported. The next accepted beat
+       starts a new frame, whose count starts at zero.
+     - ``stall_count``
+   * - A frame has 2^32 - 1 or more stall cycles.
+     - The count stops at 2^32 - 1, and ``STALL_COUNT`` reads 0xFFFFFFFF
+       from the edge after the frame's ``sample_last`` beat is accepted. The
+       next frame's count starts from zero.
+     - none in the bench
+   * - A read of ``STALL_COUNT`` is presented in the first cycle after a
+       reset ends.
+     - After ``rst_n`` it returns 0, because ``rst_n`` clears the register.
+       After ``cfg_rst_n`` alone it returns the value that the register
+       holds, since ``cfg_rst_n`` resets no register.
+     - ``stall_count``
    * - A read is presented in the cycle after the ``reg_ack`` of a write to
        the same register, with ``reg_req`` kept at 1.
      - It is a new request, and it returns the written value.
@@ -732,6 +803,16 @@ Some outcomes have no bench check:
   can hold 2^23 samples. The full-size frame run outside the bench
   (scripts/uhd_frame.py) checks that the bit is set and that the next frame
   is not affected.
+* A frame of 2^32 - 1 stall cycles. It needs more than 2^29 beats, which no
+  bench frame can hold. The bench checks only counts far below it.
+* A read of ``STALL_COUNT`` carried out at the very edge that accepts a
+  ``sample_last`` beat is checked only through an assumption of the bench:
+  that a read and an ``EDGE_COMMIT`` requested at the same time after a
+  phase point of the two clocks are carried out at the same ``clk`` edge.
+  The ``stall_count`` run finds that edge with the commit against a frame's
+  first beat, then moves the ``sample_last`` beat around it, and the value
+  read must change from the old count to the new one exactly once, at that
+  edge.
 * An infinite positive pivot, which leaves ``pivot`` as it was. A ``RIDGE``
   of +infinity gives one, but the pivots after it are NaN and set the bit
   anyway.

@@ -560,6 +560,37 @@ routing starts. After detailed routing every row is filled with the kit's
 filler cells, and the GDS is streamed by KLayout with the platform's layer
 map.
 
+Revision 2
+----------
+
+Revision 2 adds the stall count of the interface manual (Pamlico-CMP
+interface, Register port) and reads ``ID`` version 2. Nothing else changes.
+
+The count is kept by a new module, ``stall_counter``, inside the ingest and
+on the ingest's clock, which runs through every frame's ingest. It takes the
+ingest's frame window (open from frame control's start to the acceptance of
+the ``sample_last`` beat) and the sample port. A cycle is a stall when the
+window is open, ``sample_valid`` is 1 and the registered ``sample_ready`` is
+0. ``sample_ready`` rises with the window and stays 1 until the frame's
+first beat is accepted, because the ingest is empty then, so no cycle before
+the first beat counts. The module holds the count of the frame in progress
+and the ``STALL_COUNT`` register, 32 bits each. When the ``sample_last``
+beat is accepted, the count is copied to the register and cleared,
+otherwise a stall adds one unless the count is 2^32 - 1. Both are cleared by
+the core reset. ``register_file`` returns the register at 0x09.
+
+The edge that accepts the ``sample_last`` beat is never a stall, since its
+beat is accepted, so the copy and the increment never meet. The count rises
+at most once a cycle and saturates, so no frame can wrap it. A read of
+``STALL_COUNT`` follows the rule of every register: it returns the value
+held before its own edge.
+
+Revision 2 is built as a functional ECO on release 1.1's routed database
+(Pamlico-CMP integration notes, Revision 2). Its RTL, model and testbench
+changes are patches to revision 1's files, and revision 1 still builds as it
+was. The 64 new flip-flops are scan flip-flops on ``clk``, stitched into the
+nearest chains with every chain of ``clk`` within 5% of the others.
+
 Module boundaries
 -----------------
 
@@ -582,6 +613,7 @@ output_unit          coefficient and table beats, row clear
 frame_control        phase schedule, clear after reset, access path select
 register_file        registers in the core domain, core half of the handshake
 register_port        configuration-domain half of the handshake
+stall_counter        stall count and ``STALL_COUNT`` (revision 2)
 reference_bus        two stages with gated data
 clock_gate           ICG wrapper
 sync_cell            two-stage synchronizer wrapper
