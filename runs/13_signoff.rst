@@ -121,7 +121,8 @@ The project's own checks on the same database: scan shift passed on all
 45.29%, SLVT 15.0%), and ``make clock-report`` gave ``clk`` insertion at the
 registers 382.7 to 492.0 ps (mean 418.8, spread 109.3 ps) at SS and 208.8 to
 279.5 ps (mean 231.6, spread 70.7 ps) at FF, and 4,403 hold buffers, 1,239
-of them feeding only scan inputs.
+of them feeding only scan inputs (the report then counted only those at the
+top of the hierarchy, and 14,525 is the whole count; run 15's record).
 
 Sign-off, second invocation
 ---------------------------

@@ -106,7 +106,9 @@ The project's own checks on the same database, in the same command:
 * ``make clock-report``: ``clk`` insertion at the registers 382.7 to
   492.0 ps (mean 418.8, spread 109.3 ps) at SS and 208.8 to 279.5 ps (mean
   231.6, spread 70.7 ps) at FF; 4,403 hold buffers, 1,239 of them feeding
-  only scan inputs.
+  only scan inputs. The report then counted only the hold buffers at the top
+  of the hierarchy; corrected, it gives 14,525 on this database (run 15's
+  record).
 
 ``make`` ended without an error at 20:41, 4 h 20 min after the start.
 

@@ -118,8 +118,9 @@ foreach {corner ::arrival_property} {slow arrival_max_rise fast arrival_min_rise
   }
 }
 
-# hold buffers: repair names them hold*; a buffer whose loads, through further buffers, are all scan inputs
-# serves only the shift paths
+# hold buffers: repair names them holdN, under the path of the module that holds the buffer's net, and the ECO of
+# revision 2 names its own eco_hold_R_N; a buffer whose loads, through further buffers, are all scan inputs serves
+# only the shift paths
 proc scan_only {net depth} {
   if {$depth > 64} {
     return 0
@@ -145,7 +146,7 @@ proc scan_only {net depth} {
 set hold_buffers 0
 set scan_hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+_[0-9]+)$} [lindex [split [$inst getName] /] end]]} {
     incr hold_buffers
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL" && [scan_only [$output getNet] 0]} {
