@@ -209,7 +209,7 @@ rev2-synth: rev2-sources
 # The ECO's sessions run again only when their inputs' content changes: the scripts, the revision's netlist and
 # release 1.1's database.
 REV2_INPUTS = eco/module_cells.py eco/patch_procs.tcl eco/revision2_patch.tcl eco/revision2_route.tcl \
-  eco/revision2_report.tcl $(REV2_RESULTS)/1_2_yosys.v $(REV2_START)/6_final.odb
+  eco/access_nets.txt eco/revision2_report.tcl $(REV2_RESULTS)/1_2_yosys.v $(REV2_START)/6_final.odb
 rev2: rev2-synth
 	@if [ -f $(REV2_RESULTS)/6_final.gds ] && sha256sum $(REV2_INPUTS) | cmp -s - $(REV2_RESULTS)/eco_inputs.sha256; \
 	then echo "rev2: the ECO's inputs are unchanged, its database stands"; else $(MAKE) rev2-eco; fi
@@ -226,8 +226,9 @@ rev2-eco: route-env-check
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_patch.tcl RUN_LOG_NAME_STEM=rev2_1_patch FLOW_VARIANT=rev2 \
 	  ECO_CELLS=$(REV2_RESULTS)/eco_cells.tcl ECO_SOURCE_DIR=$(WORK_HOME)/results/asap7/pamlico_cmp/base \
 	  ECO_SOURCE_SPEF=$(REV2_START)/6_final.spef
-	$(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_route.tcl RUN_LOG_NAME_STEM=rev2_2_route FLOW_VARIANT=rev2 \
-	  NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE)
+	rm -f $(REV2_RESULTS)/eco_access_nets.txt
+	$(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_route.tcl RUN_LOG_NAME_STEM=rev2_2_route \
+	  FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_report.tcl RUN_LOG_NAME_STEM=rev2_3_report FLOW_VARIANT=rev2
 	$(MAKE) eco-finish FLOW_VARIANT=rev2
 	sha256sum $(REV2_INPUTS) > $(REV2_RESULTS)/eco_inputs.sha256

@@ -5,7 +5,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/eco/patch_procs.tcl
 
-# wires of every net that the patch left alone, against session 1's record of release 1.1's database
+# nets routed again because the routed design blocked a pin's access (session 2)
+set access [dict create]
+set stream [open $::env(RESULTS_DIR)/eco_access_nets.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name ne ""} {
+    dict set access $name 1
+  }
+}
+close $stream
+
+# wires of every other net that the patch left alone, against session 1's record of release 1.1's database
 set kept 0
 set changed 0
 set stream [open $::env(RESULTS_DIR)/eco_kept_wires.txt]
@@ -14,6 +24,9 @@ while {[gets $stream line] >= 0} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 959 "ECO report: net $name, routed before the patch, is gone"
+  }
+  if {[dict exists $access $name]} {
+    continue
   }
   incr kept
   if {[wire_signature $net] ne [lrange $line 1 end]} {
@@ -24,14 +37,14 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-utl::info FLW 962 "ECO report: $kept nets kept their wires through the patch, $changed of them changed in routing"
+utl::info FLW 962 "ECO report: $kept nets kept their wires through the patch, $changed of them changed in routing; [dict size $access] nets with a blocked pin were routed again"
 if {$changed} {
   utl::error FLW 968 "ECO report: $changed untouched nets were routed again"
 }
 
 set unrouted 0
 set stream [open $::env(RESULTS_DIR)/eco_touched.txt]
-foreach name [split [string trim [read $stream]] "\n"] {
+foreach name [concat [split [string trim [read $stream]] "\n"] [dict keys $access]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     incr unrouted

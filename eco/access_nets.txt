@@ -1,0 +1,1 @@
+regression/_04360_
