@@ -190,6 +190,8 @@ REV2_RESULTS := $(WORK_HOME)/results/asap7/pamlico_cmp/rev2
 REV2_START := $(WORK_HOME)/results/asap7/pamlico_cmp/base_eco
 # worker size of the patch's detailed route, in global-route cells (run 15)
 REV2_WORKER_SIZE ?= 3
+# access points that the router's pin access makes at least on each pin (run 15, third attempt)
+REV2_MIN_ACCESS_POINTS ?= 8
 .PHONY: rev2-sources rev2-synth rev2 rev2-image rev2-signoff-run rev2-checks
 
 # the copy is patched in a staging folder and synchronized by content, so that an unchanged file keeps its date
@@ -228,7 +230,8 @@ rev2-eco: route-env-check
 	  ECO_SOURCE_SPEF=$(REV2_START)/6_final.spef
 	rm -f $(REV2_RESULTS)/eco_access_nets.txt
 	$(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_route.tcl RUN_LOG_NAME_STEM=rev2_2_route \
-	  FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE)
+	  FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE) \
+	  ECO_MIN_ACCESS_POINTS=$(REV2_MIN_ACCESS_POINTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_report.tcl RUN_LOG_NAME_STEM=rev2_3_report FLOW_VARIANT=rev2
 	$(MAKE) eco-finish FLOW_VARIANT=rev2
 	sha256sum $(REV2_INPUTS) > $(REV2_RESULTS)/eco_inputs.sha256

@@ -64,9 +64,15 @@ proc workers {size offset} {
   return [expr {(($columns - $offset + $size - 1) / $size) * (($rows - $offset + $size - 1) / $size)}]
 }
 
+# More access points on each pin make it likelier that a small worker's box holds one of them (run 15, third
+# attempt).
 set size $::env(ECO_WORKER_SIZE)
+set access_args {}
+if {[info exists ::env(ECO_MIN_ACCESS_POINTS)] && $::env(ECO_MIN_ACCESS_POINTS) ne ""} {
+  set access_args [list -min_access_points $::env(ECO_MIN_ACCESS_POINTS)]
+}
 set started [clock seconds]
-detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$access_args
 utl::info FLW 964 "ECO route: router set up in [expr {[clock seconds] - $started}] s, peak [peak_memory] kB"
 
 # Step 0 routes the patch's nets in incremental mode (ripup mode 3) with small workers over the die. The router
