@@ -757,6 +757,46 @@ without cell delays. The power, the current and both drops are therefore
 estimates. The chip should budget the block's full 3% rather than the
 measured share.
 
+Revision 2
+----------
+
+Revision 2 adds the ``STALL_COUNT`` register at 0x09 and reads ``ID``
+version 2 (0x434D5002), as the interface manual gives them. Its ports, pins,
+outline, supply grid, clocks and port budgets are those of release 1.1, so
+its LEF abstract takes the same place in the chip, and only its timing
+views, netlist, SPEF and GDS change. It is not yet routed or signed off
+(Runs, 15 revision 2 as a functional ECO on release 1.1), so it has no
+hand-off views, and the figures below come from its patched database before
+routing.
+
+It is built as a functional ECO on release 1.1's routed database. The
+stall counter comes from synthesis of the patched RTL with the flow's
+settings, cell for cell (376 cells, 64 of them flip-flops), and the read of
+0x09 and the new ``ID`` are 42 gates in front of the register file's read
+data flip-flops, built in the ECO script. Every cell of release 1.1 keeps
+its place, size and name. The new cells stand in free sites between the
+ingest and the register file (runs/images/15_rev2_placed.png), and only the
+nets whose pins changed are to be routed again.
+
+The 64 new flip-flops are scan flip-flops on ``clk`` (the ingest's gated
+clock), in chains 3, 4, 5 and 6:
+
+=========  ==========================  ===============  ===================
+chain      flip-flops, release 1.1     new flip-flops   flip-flops after
+=========  ==========================  ===============  ===================
+3          1,320                       19               1,339
+4          1,322                       33               1,355
+5          1,321                       4                1,325
+6          1,320                       8                1,328
+=========  ==========================  ===============  ===================
+
+Release 1.1's lengths are those of run 14's chain map. Chains 3, 4 and 5
+now have odd lengths and return ``scan_in`` inverted, and chain 6 returns
+it unchanged. The other chains keep their lengths, so a test program for revision 2 takes
+the chain map written beside its database, and a full load of the longest
+chain takes 1,355 shifts. The chains of ``clk`` stay within 2.7% of each
+other.
+
 Estimates and open items
 ------------------------
 
@@ -771,7 +811,5 @@ derates by 10% at every corner. These figures rest on it and are estimates:
 The port budgets, the pin placement, the scan chains and the insertion delay
 at the flip-flops don't rest on it.
 
-The block is not signed off. Sign-off on run 12's ECO database failed only
-the clock slew at TT (69.8 ps against 60 ps at one register clock pin);
-setup and hold pass at every corner (Runs, 12). The measured figures in
-these notes are still run 07's unless a section names a later run.
+Release 1.1 is signed off (Runs, 14). The measured figures in these notes
+are still run 07's unless a section names a later run.

@@ -71,6 +71,15 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       40e9134
                       (SIGNOFF
                       PASS)
+15     patches    4   revision 2's   +3.4      0.0       +2.0       0         not run  131,940  28,787
+       of eco/        gate-level     (est.)              (est.)
+       on             patch placed
+       7e4ecac        on run 14's
+                      ECO
+                      database;
+                      route
+                      stopped
+                      (DRT-1231)
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
@@ -84,8 +93,11 @@ memory <08_first_eco.rst>`_, `09 closure run from an empty build folder
 of run 10, lost in detailed routing <11_lost_route.rst>`_, `12 whole run,
 threshold-swap ECO and sign-off <12_signoff.rst>`_, `13 whole run with the
 clock tree's trunk registers moved, and sign-off <13_signoff.rst>`_, `14 one
-make signoff from an empty build folder <14_signoff.rst>`_. Run 09's slack is the
+make signoff from an empty build folder <14_signoff.rst>`_, `15 revision 2 as a
+functional ECO on release 1.1 <15_rev2.rst>`_. Run 09's slack is the
 ECO stage's reading of the routed design on extracted wires with the flow's
 constraints, since its sign-off run did not come from make signoff. Runs 10
 and 11 give the flow's own view at global route, since neither reached its
-end.
+end. Run 15's slack is the ECO's own reading before routing, on release 1.1's
+extracted wires with placement estimates for the new nets, and its area is
+release 1.1's synthesized area, to which the patch adds 422 cells.
