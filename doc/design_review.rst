@@ -250,9 +250,12 @@ check that covers it.
      - The count is fed from the sample pins with no register stage, about
        506 ps after the input budget, into a routed database.
      - minor
-     - The counter is clocked by the ingest's clock and placed beside the
-       ingest, and its paths are timed at sign-off with the port budgets.
-     - sign-off timing
+     - The counter is clocked by the ingest's clock and placed between the
+       ingest and the register file, and its paths are timed at sign-off
+       with the port budgets.
+     - sign-off timing, not yet run (the ECO's route is open); the ECO's own
+       estimate before routing leaves the new paths 5.3 ps of setup after
+       repair
    * - T11
      - The plan did not name the ECO's own sign-off configuration, its
        ``[frozen]`` table or its targets.
@@ -260,7 +263,8 @@ check that covers it.
      - Revision 2 has its own configuration with the same limits, a
        ``[frozen]`` table on release 1.1's database and its own targets
        (Pamlico-CMP integration notes, Revision 2).
-     - make signoff
+     - frozen, checked on the patched database before routing; the rest of
+       make signoff waits on the ECO's route
    * - T12
      - "Without bank conflicts" did not cover a lane held for a bank's write
        slot.

@@ -64,8 +64,11 @@ placement estimates for the new ones. The worst hold before repair, -20.6 ps,
 was at an old flip-flop whose scan input now follows a new one. Repair ran
 with every old cell and net dont_touch: two fanout buffers, 46 resizes of new
 cells (44 of them threshold swaps) for setup, and one hold buffer in front
-of an old scan input (``padding/line_cell[5][29]``), which leaves every path
-through the patch at least 10 ps above hold on these estimates. 499 fillers
+of an old scan input (``padding/line_cell[5][29]``). After repair the paths
+through the patch read +5.3 ps of setup at worst (the register's next state,
+``ingest/stalls/stall_count[3]``, after the count's increment) and +11.2 ps
+of hold (``regression/slot[0]``'s scan input), on these estimates; the
+setup margin is thin and waits on extracted wires. 499 fillers
 gave way to new cells and the other 238,944 were put back under their own
 names. The changed nets are the patch's 422 new nets and 61 old nets whose
 pins changed (the read data's old next-state nets, the sample pins' buffered
