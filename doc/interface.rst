@@ -473,9 +473,9 @@ Cycles before the first beat and after the ``sample_last`` beat are not
 counted, and neither are gaps with ``sample_valid`` at 0. ``sample_ready``
 rises one edge after ``STATUS`` bit 4 and stays 1 until the frame's first
 beat is accepted, and the first stall can come only a few cycles after the
-first beat. At the edge that accepts the
-``sample_last`` beat the frame's count is copied to ``STALL_COUNT``, also
-when it has saturated, and the next frame's count starts from zero. The
+first beat. At the edge that accepts the ``sample_last`` beat the frame's
+count is copied to ``STALL_COUNT``, also when it has saturated, and the next
+frame's count starts from zero. The
 register therefore holds the count of the last frame whose ``sample_last``
 beat was accepted since ``rst_n``, or 0 if there was none. The count of the
 frame in progress cannot be read. The count stops at 2^32 - 1, which only a
