@@ -171,6 +171,44 @@ A worker of 4 cells or more would put step 0 above the 40 GiB target (an
 estimate from the two peaks, scaled by the workers' area with their 2 um
 margin), and 7 was killed at 49.0 GB in run 12.
 
+Probe: the same lever on the flow's own detailed route
+-------------------------------------------------------
+
+``make route-probe`` copied run 14's global-route database into a build
+folder of its own and stepped release 1.1's detailed route with
+eco/route_probe.tcl: the router's own schedule and costs, with workers of 5
+global-route cells (2.85 um) in place of 7 and each offset taken within the
+worker, at six threads with jemalloc, as the flow routes. The first hour
+ran beside ``.ci/run``. From the log::
+
+    [INFO FLW-0971] probe: router set up in 380 s, peak 3952968 kB
+    [INFO FLW-0972] probe: step 0, worker size 5, offset 0, 8964 workers over the die, ripup mode 1, 77795 violations, 1852 s, peak 39547384 kB
+    [INFO FLW-0972] probe: step 1, worker size 5, offset -2, 9072 workers over the die, ripup mode 1, 3085 violations, 2364 s, peak 41364456 kB
+    [INFO FLW-0972] probe: step 2, worker size 5, offset 0, 8964 workers over the die, ripup mode 1, 1185 violations, 585 s, peak 41364456 kB
+    [INFO FLW-0972] probe: step 3, worker size 5, offset 0, 8964 workers over the die, ripup mode 0, 67 violations, 192 s, peak 41364456 kB
+    [INFO FLW-0972] probe: step 4, worker size 5, offset -1, 8964 workers over the die, ripup mode 0, 6 violations, 16 s, peak 41364456 kB
+    [INFO FLW-0972] probe: step 5, worker size 5, offset -2, 9072 workers over the die, ripup mode 0, 6 violations, 8 s, peak 41364456 kB
+    [INFO FLW-0972] probe: step 6, worker size 5, offset -3, 9156 workers over the die, ripup mode 0, 0 violations, 142 s, peak 41364456 kB
+    [INFO FLW-0973] probe: 0 violations after 7 steps, session peak 41364456 kB
+
+=======================  =====================  =====================
+figure                   run 14 (workers of 7)  probe (workers of 5)
+=======================  =====================  =====================
+violations by iteration  36,716, 4,287, 2,565,  77,795, 3,085, 1,185,
+                         46, 10, 10, 0          67, 6, 6, 0
+peak resident memory     44,513,504 KiB         41,364,456 KiB
+                         (42.45 GiB)            (39.45 GiB)
+wire length              980,169 um             975,181 um
+vias                     1,458,947              1,513,445
+time at six threads      76 min                 92 min
+=======================  =====================  =====================
+
+The peak came in the second step, when the routes of the first are ripped
+up and routed again, and stands 0.55 GiB under the 40 GiB target. The
+probe's route was not carried on to fill, extraction or sign-off, and the
+released flow keeps the default worker; the route_memory row gives the
+figures.
+
 What was not run
 ----------------
 
