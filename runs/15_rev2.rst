@@ -10,8 +10,8 @@ thread counts (four for the patch session, six for routing) with jemalloc
 preloaded for routing, on the 47 GiB machine with no swap file. The patch
 session, the sign-off checks that need no routing, and the bench, coverage
 and mutants of the patched RTL passed. The detailed route of the patch's
-nets stopped twice with DRT-1231, so revision 2 has no routed database and
-no full sign-off run.
+nets stopped three times with DRT-1231, so revision 2 has no routed database
+and no full sign-off run.
 
 The gate-level change
 ---------------------
@@ -133,8 +133,8 @@ repair steps after it stay incremental.
 The worker size came from a session on run 14's unchanged ECO database,
 which set the router up and ran the same incremental step with workers of
 3 cells and nothing to route: it peaked at 35,876,708 KiB and was stopped
-at 10% of the die. Both attempts on the patched database stopped in step 0
-with DRT-1231, on old pins far from the patch. Attempt 1 ran the route
+at 10% of the die. All three attempts on the patched database stopped in
+step 0 with DRT-1231, on old pins far from the patch. Attempt 1 ran the route
 session before its repair steps were made incremental (they were not
 reached), attempt 2 that of 55ae8c5:
 
@@ -157,6 +157,11 @@ reached), attempt 2 that of 55ae8c5:
      - about 52% into step 0, at ``bank[0].bank_update/sum[105]$_DFF_P_/SI``
      - 36 min
      - 38,384,092 KiB
+   * - 3
+     - as 2, with at least 8 access points made on each pin (c1dfe06)
+     - after 50% of step 0, at the same pin as attempt 2
+     - 35 min
+     - 38,462,108 KiB
 
 The router's worker raises DRT-1231 when a pin that it takes in has no
 access point inside the worker's routing box (FlexDRWorker::initNet_term,
@@ -167,6 +172,11 @@ mode every routed net in a worker's box is taken in. A pin that a standalone
 one) can still have none inside a small worker. Removing the first net's
 wires did not prevent a stop elsewhere, so the stops are not a property of
 a few nets, and eco/access_nets.txt, which names that net, is no remedy.
+Eight access points on each pin (attempt 3, whose set-up took 733 s against
+395) stopped at the same pin as attempt 2, so that pin has no access point
+in that worker's box whatever the count. The route script's handler for the
+stop did not take the error (it expects the message's text) and the stop
+ended the session.
 A worker of 4 cells or more would put step 0 above the 40 GiB target (an
 estimate from the two peaks, scaled by the workers' area with their 2 um
 margin), and 7 was killed at 49.0 GB in run 12.
