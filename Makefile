@@ -183,15 +183,14 @@ eco-finish:
 
 # Revision 2, a functional ECO on the closed release 1.1 database (FLOW_VARIANT base, its ECO variant base_eco).
 # The patches in eco/ apply to copies of the RTL, bench, model and design file in build/rev2/src, which the
-# revision's synthesis and sign-off read. The gate-level patch runs in three OpenROAD sessions (eco/revision2_*.tcl)
-# and writes the variant rev2.
+# revision's synthesis and sign-off read. The gate-level patch runs in four OpenROAD sessions (eco/revision2_*) and
+# writes the variant rev2; eco/kept_wires.py then compares the untouched nets' wires with release 1.1's database.
 REV2_SOURCE := build/rev2/src
 REV2_RESULTS := $(WORK_HOME)/results/asap7/pamlico_cmp/rev2
 REV2_START := $(WORK_HOME)/results/asap7/pamlico_cmp/base_eco
-# worker size of the patch's detailed route, in global-route cells (run 15)
-REV2_WORKER_SIZE ?= 3
-# access points that the router's pin access makes at least on each pin (run 15, third attempt)
-REV2_MIN_ACCESS_POINTS ?= 8
+# worker size of the first step of the patch's detailed route, in global-route cells (the router's default)
+REV2_WORKER_SIZE ?= 7
+REV2_LOGS := $(WORK_HOME)/logs/asap7/pamlico_cmp/rev2
 .PHONY: rev2-sources rev2-synth rev2 rev2-image rev2-signoff-run rev2-checks
 
 # the copy is patched in a staging folder and synchronized by content, so that an unchanged file keeps its date
@@ -210,8 +209,9 @@ rev2-synth: rev2-sources
 
 # The ECO's sessions run again only when their inputs' content changes: the scripts, the revision's netlist and
 # release 1.1's database.
-REV2_INPUTS = eco/module_cells.py eco/patch_procs.tcl eco/revision2_patch.tcl eco/revision2_route.tcl \
-  eco/access_nets.txt eco/revision2_report.tcl $(REV2_RESULTS)/1_2_yosys.v $(REV2_START)/6_final.odb
+REV2_INPUTS = eco/module_cells.py eco/patch_procs.tcl eco/revision2_patch.tcl eco/revision2_hold.tcl \
+  eco/route_free_nets.txt eco/revision2_route.py eco/route_workers.py eco/revision2_report.tcl eco/kept_wires.py $(REV2_RESULTS)/1_2_yosys.v \
+  $(REV2_START)/6_final.odb
 rev2: rev2-synth
 	@if [ -f $(REV2_RESULTS)/6_final.gds ] && sha256sum $(REV2_INPUTS) | cmp -s - $(REV2_RESULTS)/eco_inputs.sha256; \
 	then echo "rev2: the ECO's inputs are unchanged, its database stands"; else $(MAKE) rev2-eco; fi
@@ -228,11 +228,22 @@ rev2-eco: route-env-check
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_patch.tcl RUN_LOG_NAME_STEM=rev2_1_patch FLOW_VARIANT=rev2 \
 	  ECO_CELLS=$(REV2_RESULTS)/eco_cells.tcl ECO_SOURCE_DIR=$(WORK_HOME)/results/asap7/pamlico_cmp/base \
 	  ECO_SOURCE_SPEF=$(REV2_START)/6_final.spef
-	rm -f $(REV2_RESULTS)/eco_access_nets.txt
-	$(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_route.tcl RUN_LOG_NAME_STEM=rev2_2_route \
-	  FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE) \
-	  ECO_MIN_ACCESS_POINTS=$(REV2_MIN_ACCESS_POINTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_report.tcl RUN_LOG_NAME_STEM=rev2_3_report FLOW_VARIANT=rev2
+	rm -f $(REV2_RESULTS)/eco_route_more_nets.txt
+	for attempt in 1 2 3; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_hold.tcl RUN_LOG_NAME_STEM=rev2_2_hold_$$attempt FLOW_VARIANT=rev2 \
+	    || exit 1; \
+	  before=$$(cat $(REV2_RESULTS)/eco_route_more_nets.txt 2>/dev/null | wc -l); \
+	  if $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_route.py RUN_LOG_NAME_STEM=rev2_3_route_$$attempt \
+	    FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE); then \
+	    python3 eco/route_workers.py $(REV2_LOGS)/rev2_3_route_$$attempt.log || exit 1; break; fi; \
+	  after=$$(cat $(REV2_RESULTS)/eco_route_more_nets.txt 2>/dev/null | wc -l); \
+	  if [ $$attempt = 3 ] || [ $$after -le $$before ]; then echo "rev2-eco: the route failed" >&2; exit 1; fi; \
+	  echo "rev2-eco: route attempt $$attempt left violations with old nets; attempt $$((attempt + 1)) routes them too"; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_report.tcl RUN_LOG_NAME_STEM=rev2_4_report FLOW_VARIANT=rev2
+	$(OPENROAD) -no_splash -python eco/kept_wires.py $(REV2_START)/6_final.odb $(REV2_RESULTS)/eco_routed.odb \
+	  $(REV2_RESULTS)/eco_route_nets.txt > $(REV2_LOGS)/rev2_5_kept_wires.log 2>&1; \
+	  status=$$?; cat $(REV2_LOGS)/rev2_5_kept_wires.log; exit $$status
 	$(MAKE) eco-finish FLOW_VARIANT=rev2
 	sha256sum $(REV2_INPUTS) > $(REV2_RESULTS)/eco_inputs.sha256
 

@@ -543,7 +543,8 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
-# hold endpoints of paths through the patch's cells with less than the margin, from the timer's report
+# hold endpoints of paths through the patch's cells with less than the margin, from the timer's report, as a dict of
+# pin and slack (ps)
 proc hold_endpoints {margin} {
   set file $::env(RESULTS_DIR)/eco_hold.rpt
   report_checks -path_delay min -through [get_pins -of_objects [get_cells {ingest/stalls/* registers/eco_* eco_*}]] \
@@ -551,15 +552,48 @@ proc hold_endpoints {margin} {
   set stream [open $file]
   set report [read $stream]
   close $stream
-  set pins {}
+  set pins [dict create]
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+\(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> name slack]} {
       set pin [sta::find_pin $name]
       if {$pin eq "NULL" || $pin eq ""} {
         utl::error FLW 999 "ECO: no pin named $name in '$line'"
       }
-      lappend pins $pin
+      if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+        dict set pins $pin $slack
+      }
     }
   }
-  return [lsort -unique $pins]
+  return $pins
+}
+
+# Whether a scan input's flip-flop and the flip-flop that drives it, through buffers, hang on different clock nets.
+# Such a hook-up of a chain to the new flip-flops has one end on a leaf net that the patch changed, whose clock
+# arrival session 1 only estimates: run 16's route and extraction read hold 19 to 25 ps worse than session 1's
+# estimate at the four such hook-ups.
+proc scan_input_crosses_leaves {iterm} {
+  set load_clock [[[$iterm getInst] findITerm CLK] getNet]
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  while {$driver ne "NULL" && [is_buffer $driver]} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
+    return 1
+  }
+  return [expr {[[$driver findITerm CLK] getNet] ne $load_clock}]
+}
+
+# the session's peak resident memory (kB) and its time since the process started (s)
+proc peak_memory {} {
+  set stream [open /proc/self/status]
+  set status [read $stream]
+  close $stream
+  regexp {VmHWM:\s+([0-9]+) kB} $status -> peak
+  return $peak
+}
+
+proc session_end {what} {
+  set elapsed [string trim [exec ps -o etimes= -p [pid]]]
+  utl::info FLW 939 "$what: session $elapsed s, peak [peak_memory] kB"
 }

@@ -1,4 +1,4 @@
-# Revision 2, session 1 of 3: the gate-level patch on release 1.1's routed database
+# Revision 2, session 1 of 4: the gate-level patch on release 1.1's routed database
 # The stall counter comes from synthesis of the patched RTL, cell for cell (eco/module_cells.py). The register
 # file's read of 0x09 and the new ID are built here as a few gates in front of the read data flip-flops, since the
 # rest of its read path is unchanged.
@@ -155,10 +155,22 @@ foreach inst $::new_cells {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 # A hold buffer in front of each endpoint of the patch within 10 ps of hold, as the flow's own hold buffers, since
-# the resizer can't insert in front of the dont_touch flip-flops that the patch feeds
+# the resizer can't insert in front of the dont_touch flip-flops that the patch feeds. A scan input whose chain
+# crosses from one clock net to another at a new flip-flop gets buffers up to 40 ps of estimated hold, since its
+# estimate read up to 25 ps better than the routed, extracted design in run 16 (scan_input_crosses_leaves).
 for {set round 0} {$round < 3} {incr round} {
-  set endpoints [hold_endpoints 10]
-  utl::info FLW 998 "ECO: hold round $round, [llength $endpoints] endpoints within 10 ps"
+  set endpoints {}
+  set hookups 0
+  dict for {pin slack} [hold_endpoints 40] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$slack < 10} {
+      lappend endpoints $pin
+    } elseif {[[$iterm getMTerm] getName] eq "SI" && [scan_input_crosses_leaves $iterm]} {
+      lappend endpoints $pin
+      incr hookups
+    }
+  }
+  utl::info FLW 998 "ECO: hold round $round, [llength $endpoints] endpoints within 10 ps, or within 40 ps at a scan hook-up across clock nets ($hookups)"
   if {![llength $endpoints]} {
     break
   }
@@ -254,3 +266,4 @@ utl::info FLW 982 "ECO: [llength $::new_cells] cells added, [llength $touched] n
 
 write_db $::env(RESULTS_DIR)/eco_patched.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_patched.sdc
+session_end "ECO patch"

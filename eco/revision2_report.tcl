@@ -1,19 +1,28 @@
-# Revision 2, session 3 of 3: the untouched nets' wires, fill, extraction and timing after the patch
+# Revision 2, session 4 of 4: the scratch route spliced into the patched design, the untouched nets' wires, fill,
+# extraction and timing after the patch
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_routed.odb eco_patched.sdc
+load_design eco_patched.odb eco_patched.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/eco/patch_procs.tcl
 
-# nets routed again because the routed design blocked a pin's access (session 2)
-set access [dict create]
-set stream [open $::env(RESULTS_DIR)/eco_access_nets.txt]
-foreach name [split [string trim [read $stream]] "\n"] {
-  if {$name ne ""} {
-    dict set access $name 1
-  }
-}
+# The patch's nets as session 3 routed them. read_def's incremental mode reads only components and pins; its
+# floorplan mode reads nets and vias as well, and eco_routes.def holds nothing else, so it adds the patch's wires (and
+# any via that the router made) and leaves every other object as it is.
+# The old nets of eco/route_free_nets.txt lose their wires first, since session 3 routed them again.
+set stream [open $::env(RESULTS_DIR)/eco_touched.txt]
+set patch [split [string trim [read $stream]] "\n"]
 close $stream
+set stream [open $::env(RESULTS_DIR)/eco_route_nets.txt]
+set routed [split [string trim [read $stream]] "\n"]
+close $stream
+set free [dict create]
+foreach name [lrange $routed [llength $patch] end] {
+  dict set free $name 1
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+read_def -floorplan_initialize $::env(RESULTS_DIR)/eco_routes.def
+write_db $::env(RESULTS_DIR)/eco_routed.odb
 
 # wires of every other net that the patch left alone, against session 1's record of release 1.1's database
 set kept 0
@@ -25,7 +34,7 @@ while {[gets $stream line] >= 0} {
   if {$net eq "NULL"} {
     utl::error FLW 959 "ECO report: net $name, routed before the patch, is gone"
   }
-  if {[dict exists $access $name]} {
+  if {[dict exists $free $name]} {
     continue
   }
   incr kept
@@ -37,21 +46,19 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-utl::info FLW 962 "ECO report: $kept nets kept their wires through the patch, $changed of them changed in routing; [dict size $access] nets with a blocked pin were routed again"
+utl::info FLW 962 "ECO report: $kept nets kept their wires through the patch, $changed of them changed in routing; [dict size $free] old nets were routed again with the patch's nets (eco/route_free_nets.txt)"
 if {$changed} {
   utl::error FLW 968 "ECO report: $changed untouched nets were routed again"
 }
 
 set unrouted 0
-set stream [open $::env(RESULTS_DIR)/eco_touched.txt]
-foreach name [concat [split [string trim [read $stream]] "\n"] [dict keys $access]] {
+foreach name $routed {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     incr unrouted
     utl::warn FLW 969 "ECO report: $name has no wires"
   }
 }
-close $stream
 if {$unrouted} {
   utl::error FLW 970 "ECO report: $unrouted patch nets are not routed"
 }
@@ -80,3 +87,4 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+session_end "ECO report"

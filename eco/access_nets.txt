@@ -1,1 +1,0 @@
-regression/_04360_
