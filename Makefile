@@ -241,7 +241,7 @@ rev2-eco: route-env-check
 	  echo "rev2-eco: route attempt $$attempt left violations with old nets; attempt $$((attempt + 1)) routes them too"; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_report.tcl RUN_LOG_NAME_STEM=rev2_4_report FLOW_VARIANT=rev2
-	$(OPENROAD) -no_splash -python eco/kept_wires.py $(REV2_START)/6_final.odb $(REV2_RESULTS)/eco_routed.odb \
+	$(OPENROAD) -no_splash -python eco/kept_wires.py $(REV2_START)/6_final.odb $(REV2_RESULTS)/6_1_fill.odb \
 	  $(REV2_RESULTS)/eco_route_nets.txt > $(REV2_LOGS)/rev2_5_kept_wires.log 2>&1; \
 	  status=$$?; cat $(REV2_LOGS)/rev2_5_kept_wires.log; exit $$status
 	$(MAKE) eco-finish FLOW_VARIANT=rev2

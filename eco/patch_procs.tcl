@@ -295,6 +295,7 @@ proc connect_scan_enables {} {
       lappend old [list [location $inst] [[$inst findITerm SE] getNet]]
     }
   }
+  set groups [dict create]
   foreach flop [scan_flops] {
     set here [location $flop]
     set best ""
@@ -306,8 +307,25 @@ proc connect_scan_enables {} {
         set best_distance $distance
       }
     }
-    [$flop findITerm SE] connect $best
+    dict lappend groups $best $flop
   }
+  # Each old scan-enable net takes one buffer, which drives its group of new flip-flops: with the new flip-flops
+  # on the old nets, 42 pins of those nets read up to 334.8 ps of slew at SS against 320 (run 16).
+  set index 0
+  dict for {net flops} $groups {
+    set buffer [new_cell eco_scan_enable_$index BUFx2_ASAP7_75t_R]
+    set output [net_named eco_scan_enable_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach flop $flops {
+      [$flop findITerm SE] connect $output
+    }
+    set center [cells_center $flops]
+    $buffer setLocation [expr {round([lindex $center 0])}] [expr {round([lindex $center 1])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  utl::info FLW 974 "ECO: scan enables of [llength [scan_flops]] new flip-flops through $index buffers on the nearest old scan-enable nets"
 }
 
 # The new flip-flops join the nearest chains of their clock, at most as many in one chain as keeps every chain

@@ -153,7 +153,9 @@ foreach inst $::new_cells {
   }
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+# The setup margin covers the routed design's reading of the new logic's paths from the sample ports, 18 ps worse
+# than this session's estimate after repair with a margin of 5 ps (run 16).
+repair_timing -setup -setup_margin 25 -skip_pin_swap
 # A hold buffer in front of each endpoint of the patch within 10 ps of hold, as the flow's own hold buffers, since
 # the resizer can't insert in front of the dont_touch flip-flops that the patch feeds. A scan input whose chain
 # crosses from one clock net to another at a new flip-flop gets buffers up to 40 ps of estimated hold, since its

@@ -67,6 +67,11 @@ if {$unrouted} {
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
+# The database is written before extraction, which orders the wire of every net (all 150,543 in run 16's first
+# routed database, whose GDS then read 46,387 V1 enclosures on M2 across the die and 709 of the database's shapes
+# missing in sign-off's DRC). Release 1.1's database, written before its extraction, holds no ordered wire.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -85,6 +90,4 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 session_end "ECO report"
