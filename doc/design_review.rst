@@ -253,9 +253,11 @@ check that covers it.
      - The counter is clocked by the ingest's clock and placed between the
        ingest and the register file, and its paths are timed at sign-off
        with the port budgets.
-     - sign-off timing, not yet run (the ECO's route is open); the ECO's own
-       estimate before routing leaves the new paths 5.3 ps of setup after
-       repair
+     - sign-off timing: on run 16's first routed database six of these paths
+       missed setup at SS by up to 12.8 ps (the ECO's estimate had read +5.3
+       ps); repaired with a 25 ps margin (try G) they pass sign-off's slack
+       check, setup +3.8 ps at SS; a whole sign-off run of that database is
+       open
    * - T11
      - The plan did not name the ECO's own sign-off configuration, its
        ``[frozen]`` table or its targets.
@@ -263,8 +265,8 @@ check that covers it.
      - Revision 2 has its own configuration with the same limits, a
        ``[frozen]`` table on release 1.1's database and its own targets
        (Pamlico-CMP integration notes, Revision 2).
-     - frozen, checked on the patched database before routing; the rest of
-       make signoff waits on the ECO's route
+     - frozen, passing on run 16's routed databases (tries F and G); the rest
+       of revision 2's sign-off is open (signoff/pending)
    * - T12
      - "Without bank conflicts" did not cover a lane held for a bank's write
        slot.

@@ -764,10 +764,10 @@ Revision 2 adds the ``STALL_COUNT`` register at 0x09 and reads ``ID``
 version 2 (0x434D5002), as the interface manual gives them. Its ports, pins,
 outline, supply grid, clocks and port budgets are those of release 1.1, so
 its LEF abstract takes the same place in the chip, and only its timing
-views, netlist, SPEF and GDS change. It is not yet routed or signed off
-(Runs, 15 revision 2 as a functional ECO on release 1.1), so it has no
-hand-off views, and the figures below come from its patched database before
-routing.
+views, netlist, SPEF and GDS change. It is routed but not signed off (Runs,
+15 revision 2 as a functional ECO on release 1.1, and 16 revision 2's route
+with the old nets held), so it has no hand-off views that pass their check,
+and the figures below come from its ECO's databases.
 
 It is built as a functional ECO on release 1.1's routed database. The
 stall counter comes from synthesis of the patched RTL with the flow's
@@ -775,8 +775,11 @@ settings, cell for cell (376 cells, 64 of them flip-flops), and the read of
 0x09 and the new ``ID`` are 42 gates in front of the register file's read
 data flip-flops, built in the ECO script. Every cell of release 1.1 keeps
 its place, size and name. The new cells stand in free sites between the
-ingest and the register file (runs/images/15_rev2_placed.png), and only the
-nets whose pins changed are to be routed again.
+ingest and the register file (runs/images/16_rev2_routed_g.png). Only the
+nets whose pins changed are routed again, with 35 old nets beside the patch
+(run 16); every other net keeps release 1.1's wire. The new flip-flops' scan
+enables hang on the nearest old scan-enable nets through one buffer for
+each net (try G of run 16).
 
 The 64 new flip-flops are scan flip-flops on ``clk`` (the ingest's gated
 clock), in chains 3, 4, 5 and 6:

@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 KEEP = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-NEW_CELLS = ["ingest/stalls/*", "registers/eco_*", "eco_repair_*", "eco_hold_*"]
+NEW_CELLS = ["ingest/stalls/*", "registers/eco_*", "eco_repair_*", "eco_hold_*", "eco_scan_enable_*"]
 
 
 def printed(name):
@@ -27,7 +27,7 @@ def main():
     lines += [
         "]",
         'reason = "the cells of the stall counter, of the read path of 0x09 and ID version 2, and their repair and hold '
-        'buffers, added; the read data flip-flops, which take the new read path at D, and the old flip-flops whose '
+        'buffers and the buffers of the new flip-flops\' scan enables, added; the read data flip-flops, which take the new read path at D, and the old flip-flops whose '
         'scan input now follows a new flip-flop, reconnected"',
     ]
     print("\n".join(lines))

@@ -40,3 +40,6 @@ padding/net26583
 # Run 16, after the five above: padding/_10178_, whose wire kept an end-of-line rule against padding/net26583's new
 # route far from the patch after step 14.
 padding/_10178_
+# Run 16, try G (the scan enables' buffers and the wider setup margin): crossbar/_1219_, in the one short on M2
+# that stood after the first attempt's 15 steps, which make's retry then routed clean.
+crossbar/_1219_

@@ -11,7 +11,9 @@ preloaded for routing, on the 47 GiB machine with no swap file. The patch
 session, the sign-off checks that need no routing, and the bench, coverage
 and mutants of the patched RTL passed. The detailed route of the patch's
 nets stopped three times with DRT-1231, so revision 2 has no routed database
-and no full sign-off run.
+and no full sign-off run. Run 16 (runs/16_rev2_route.rst) replaced this
+run's route session, eco/revision2_route.tcl, and eco/access_nets.txt, which
+stand in the repository at 7dfb0b7.
 
 The gate-level change
 ---------------------

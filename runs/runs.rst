@@ -80,6 +80,16 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       route
                       stopped
                       (DRT-1231)
+16     patches    4   revision 2's   -12.8     -44.3     +2.5       0         failed   131,940  28,787
+       of eco/        ECO routed                                              (try F)
+       on             with the old
+       7e4ecac        nets held;
+                      sign-off of
+                      try F (FAIL);
+                      try G
+                      repaired,
+                      partial
+                      sign-off
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
@@ -94,10 +104,13 @@ of run 10, lost in detailed routing <11_lost_route.rst>`_, `12 whole run,
 threshold-swap ECO and sign-off <12_signoff.rst>`_, `13 whole run with the
 clock tree's trunk registers moved, and sign-off <13_signoff.rst>`_, `14 one
 make signoff from an empty build folder <14_signoff.rst>`_, `15 revision 2 as a
-functional ECO on release 1.1 <15_rev2.rst>`_. Run 09's slack is the
+functional ECO on release 1.1 <15_rev2.rst>`_, `16 revision 2's route with the
+old nets held <16_rev2_route.rst>`_. Run 09's slack is the
 ECO stage's reading of the routed design on extracted wires with the flow's
 constraints, since its sign-off run did not come from make signoff. Runs 10
 and 11 give the flow's own view at global route, since neither reached its
 end. Run 15's slack is the ECO's own reading before routing, on release 1.1's
 extracted wires with placement estimates for the new nets, and its area is
-release 1.1's synthesized area, to which the patch adds 422 cells.
+release 1.1's synthesized area, to which the patch adds 422 cells. Run 16's
+figures are sign-off's on try F's routed database, its area release 1.1's
+synthesized area, to which the patch adds 436 cells.

@@ -7,6 +7,7 @@ except = [
   "registers/eco_*",
   "eco_repair_*",
   "eco_hold_*",
+  "eco_scan_enable_*",
   "bank[6].bank_update.read_data[23]$_DFFE_PP_",
   "control.unit_response_data[240]$_DFF_P_",
   "padding.line_cell[5][29]$_DFFE_PP_",
@@ -44,4 +45,4 @@ except = [
   "registers.read_data[9]$_SDFFCE_PP0P_",
   "regression.slot[0]$_SDFFE_PP0P_",
 ]
-reason = "the cells of the stall counter, of the read path of 0x09 and ID version 2, and their repair and hold buffers, added; the read data flip-flops, which take the new read path at D, and the old flip-flops whose scan input now follows a new flip-flop, reconnected"
+reason = "the cells of the stall counter, of the read path of 0x09 and ID version 2, and their repair and hold buffers and the buffers of the new flip-flops' scan enables, added; the read data flip-flops, which take the new read path at D, and the old flip-flops whose scan input now follows a new flip-flop, reconnected"
