@@ -192,7 +192,7 @@ REV2_START := $(WORK_HOME)/results/asap7/pamlico_cmp/base_eco
 REV2_WORKER_SIZE ?= 7
 # attempts of sessions 2 to 4: the first routes the patch, each later one routes again the nets in the violations that
 # the last one's check found
-REV2_ATTEMPTS ?= 3
+REV2_ATTEMPTS ?= 4
 REV2_LOGS := $(WORK_HOME)/logs/asap7/pamlico_cmp/rev2
 .PHONY: rev2-sources rev2-synth rev2 rev2-image rev2-signoff-run rev2-checks
 
@@ -237,7 +237,7 @@ rev2-eco: route-env-check
 	    || exit 1; \
 	  before=$$(cat $(REV2_RESULTS)/eco_route_more_nets.txt 2>/dev/null | wc -l); \
 	  if $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_route.py RUN_LOG_NAME_STEM=rev2_3_route_$$attempt \
-	    FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE); then \
+	    FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE) ECO_ATTEMPT=$$attempt; then \
 	    python3 eco/route_workers.py $(REV2_LOGS)/rev2_3_route_$$attempt.log || exit 1; \
 	    rm -f $(REV2_RESULTS)/eco_route_more_nets.txt $(REV2_RESULTS)/eco_repair_nets.txt; \
 	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_report.tcl RUN_LOG_NAME_STEM=rev2_4_report_$$attempt \

@@ -109,7 +109,23 @@ foreach name [concat $patch [dict keys $free]] {
 # The check runs on windows of 40 um that hold a routed point of eco_routes.def, each 1 um wider on every side:
 # over the whole die it was killed for memory at 44 GB after ten minutes (run 16), and one window of 40 um peaks near
 # 8 GB at four threads.
+# The check cuts the layout into tiles of seven global-route cells, and on the flow's cells of 0.57 um it reports
+# shapes cut by a tile's edge as violations: a via's enclosure across a cell's edge read as a notch and end-of-line
+# keep-outs (run 18: 697 violations among release 1.1's own wires in try J's windows, and the same markers on the
+# scratch session's DEF; with cells three times as large, none of them in the window of x 100-140 um, y 80-120 um).
+# The check runs on cells three times as large, and the flow's grid is set back after it.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+if {[llength $grid_x] < 2 || [llength $grid_y] < 2} {
+  utl::error FLW 963 "ECO check: the database has no global-route grid"
+}
+set cell_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set cell_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 set die [$block getDieArea]
+$grid resetGrid
+$grid addGridPatternX [lindex $grid_x 0] [expr {[llength $grid_x] / 3}] [expr {3 * $cell_x}]
+$grid addGridPatternY [lindex $grid_y 0] [expr {[llength $grid_y] / 3}] [expr {3 * $cell_y}]
 set units [$block getDbUnitsPerMicron]
 set window [expr {40 * $units}]
 set stream [open $::env(RESULTS_DIR)/eco_routes.def]
@@ -138,16 +154,19 @@ foreach key [lsort [dict keys $windows]] {
   close $stream
 }
 file delete $check_report.window
+$grid resetGrid
+$grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] $cell_x
+$grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] $cell_y
+if {[$grid getGridX] ne $grid_x || [$grid getGridY] ne $grid_y} {
+  utl::error FLW 964 "ECO check: the global-route grid was not set back"
+}
 set stream [open $check_report w]
 puts -nonewline $stream $text
 close $stream
 utl::info FLW 949 "ECO check: the router's check ran on [dict size $windows] windows of 40 um that hold the routed points of eco_routes.def"
-# Only shorts and corner spacings are routed again: sign-off's LVS and DRC found those beside the patch on try G, and
-# none of the router's other kinds there; those other kinds (end-of-line keep-outs and spacings, metal spacing,
-# minimum width) stand by the hundred among release 1.1's own wires in the same windows (696 on try H's first
-# attempt), which sign-off passed. Sign-off's routing check, which try G's partial run left out, judges some of them
-# beside the patch as well (77 on try I, run 17), so this choice leaves those open.
-set acted_kinds {{Corner Spacing} Short}
+# Every kind with a routed net or a new cell is routed again. Try I (run 17) acted only on shorts and corner
+# spacings, since on the flow's fine grid the other kinds stood by the hundred among release 1.1's own wires; sign-off's
+# routing check then found 77 end-of-line and spacing markers beside the patch as well.
 set acted 0
 set patch_kinds [dict create]
 set other_kinds [dict create]
@@ -174,11 +193,9 @@ foreach {all kind sources layer} [regexp -all -inline {violation type: ([^\n]*)\
   }
   if {$touches} {
     dict incr patch_kinds "$kind on $layer"
-    if {$kind in $acted_kinds} {
-      incr acted
-      foreach name $nets {
-        dict set blocking $name 1
-      }
+    incr acted
+    foreach name $nets {
+      dict set blocking $name 1
     }
   } else {
     dict incr other_kinds "$kind on $layer"
@@ -188,17 +205,17 @@ if {[string first "violation type:" $text] >= 0 && $total == 0} {
   utl::error FLW 944 "ECO check: $check_report could not be read"
 }
 set in_patch [tcl::mathop::+ 0 {*}[dict values $patch_kinds]]
-utl::info FLW 945 "ECO check: the router's check found $total violations: $in_patch with a patch net or new cell ($patch_kinds), [expr {$total - $in_patch}] among old nets and cells only ($other_kinds); $acted shorts and corner spacings with the patch, with [dict size $blocking] nets"
-# The nets in the shorts and corner spacings with the patch, patch nets and old nets alike, are what the next attempt routes again, from this
+utl::info FLW 945 "ECO check: the router's check found $total violations: $in_patch with a patch net or new cell ($patch_kinds), [expr {$total - $in_patch}] among old nets and cells only ($other_kinds); [dict size $blocking] nets in the violations with the patch"
+# The nets in the violations with the patch, patch nets and old nets alike, are what the next attempt routes again, from this
 # spliced design (eco_repair_nets.txt); the last attempt reports what stands and goes on, and sign-off judges.
 if {[dict size $blocking] && $attempt < $::env(ECO_ATTEMPTS)} {
   set stream [open $::env(RESULTS_DIR)/eco_repair_nets.txt w]
   puts -nonewline $stream [join [lmap name [lsort [dict keys $blocking]] { string cat $name "\n" }] ""]
   close $stream
-  utl::error FLW 946 "ECO check: attempt $attempt leaves $acted shorts and corner spacings with the patch; their [dict size $blocking] nets written to eco_repair_nets.txt for attempt [expr {$attempt + 1}]: [lrange [lsort [dict keys $blocking]] 0 9]"
+  utl::error FLW 946 "ECO check: attempt $attempt leaves $acted violations with the patch; their [dict size $blocking] nets written to eco_repair_nets.txt for attempt [expr {$attempt + 1}]: [lrange [lsort [dict keys $blocking]] 0 9]"
 }
 if {$in_patch} {
-  utl::warn FLW 947 "ECO check: $in_patch violations with the patch ($acted shorts and corner spacings) stand after attempt $attempt of $::env(ECO_ATTEMPTS)"
+  utl::warn FLW 947 "ECO check: $in_patch violations with the patch stand after attempt $attempt of $::env(ECO_ATTEMPTS)"
 }
 write_db $::env(RESULTS_DIR)/eco_routed.odb
 

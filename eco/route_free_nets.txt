@@ -225,3 +225,6 @@ padding/net28073
 padding/net28661
 unit_response_data\[368\]
 unit_response_data\[471\]
+# Run 18, try J (old nets beside the routes kept as regular nets): padding/_03354_, in the one short on M2 with
+# net28662 that stood from step 3 to step 8 of the first attempt, since the router can't rip up a kept old net.
+padding/_03354_
