@@ -256,9 +256,9 @@ check that covers it.
      - sign-off timing: on run 16's first routed database six of these paths
        missed setup at SS by up to 12.8 ps (the ECO's estimate had read +5.3
        ps); repaired with a 25 ps margin they pass sign-off's slack check,
-       setup +3.8 ps at SS on try G (run 16) and +5.4 ps in the whole
-       sign-off run of try I (run 17), whose other failures are open
-       (signoff/pending)
+       setup +3.8 ps at SS on try G (run 16), +5.4 ps in the whole
+       sign-off run of try I (run 17) and +3.7 ps in the passing sign-off
+       run of try J (run 18)
    * - T11
      - The plan did not name the ECO's own sign-off configuration, its
        ``[frozen]`` table or its targets.
@@ -266,8 +266,9 @@ check that covers it.
      - Revision 2 has its own configuration with the same limits, a
        ``[frozen]`` table on release 1.1's database and its own targets
        (Pamlico-CMP integration notes, Revision 2).
-     - frozen, passing on the routed databases of runs 16 and 17 (tries F,
-       G and I); the rest of revision 2's sign-off is open (signoff/pending)
+     - frozen, passing on the routed databases of runs 16, 17 and 18
+       (tries F, G, I and J); the whole sign-off run of try J passes (run
+       18), and the run from an empty build folder is open (signoff/pending)
    * - T12
      - "Without bank conflicts" did not cover a lane held for a bank's write
        slot.

@@ -764,13 +764,13 @@ Revision 2 adds the ``STALL_COUNT`` register at 0x09 and reads ``ID``
 version 2 (0x434D5002), as the interface manual gives them. Its ports, pins,
 outline, supply grid, clocks and port budgets are those of release 1.1, so
 its LEF abstract takes the same place in the chip, and only its timing
-views, netlist, SPEF and GDS change. It is routed but not signed off (Runs,
-15 revision 2 as a functional ECO on release 1.1, 16 revision 2's route
-with the old nets held, and 17 revision 2 with the router's check on the
-spliced layout). Views written from run 17's database pass their check, but
-that database fails sign-off's DRC, LVS, clock-slew and routing checks, so
-they are not for a chip's sign-off, and the figures below come from the
-ECO's databases.
+views, netlist, SPEF and GDS change. It signs off on the database that the
+ECO's scripts build (Runs, 18 revision 2 with the old nets beside the routes
+kept as regular nets: SIGNOFF PASS with its own configuration), and its
+views, written from that database, pass their check. It is not yet a
+release: release 1.2 is to be declared from one ``make signoff`` from an
+empty build folder, which has not been run, so a chip should take
+revision 2's views as signed off on run 18's database only.
 
 It is built as a functional ECO on release 1.1's routed database. The
 stall counter comes from synthesis of the patched RTL with the flow's
@@ -778,9 +778,9 @@ settings, cell for cell (376 cells, 64 of them flip-flops), and the read of
 0x09 and the new ``ID`` are 42 gates in front of the register file's read
 data flip-flops, built in the ECO script. Every cell of release 1.1 keeps
 its place, size and name. The new cells stand in free sites between the
-ingest and the register file (runs/images/17_rev2_routed.png). Only the
-nets whose pins changed are routed again, with 409 old nets beside the
-patch (run 17, try I); every other net keeps release 1.1's wire. The new
+ingest and the register file (runs/images/18_rev2_routed.png). Only the
+nets whose pins changed are routed again, with 217 old nets beside the
+patch (run 18, try J); every other net keeps release 1.1's wire. The new
 flip-flops' scan enables hang on the nearest old scan-enable nets through
 one buffer for each net (runs 16 and 17).
 

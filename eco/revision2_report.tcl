@@ -109,10 +109,10 @@ foreach name [concat $patch [dict keys $free]] {
 # The check runs on windows of 40 um that hold a routed point of eco_routes.def, each 1 um wider on every side:
 # over the whole die it was killed for memory at 44 GB after ten minutes (run 16), and one window of 40 um peaks near
 # 8 GB at four threads.
-# The check cuts the layout into tiles of seven global-route cells, and on the flow's cells of 0.57 um it reports
-# shapes cut by a tile's edge as violations: a via's enclosure across a cell's edge read as a notch and end-of-line
-# keep-outs (run 18: 697 violations among release 1.1's own wires in try J's windows, and the same markers on the
-# scratch session's DEF; with cells three times as large, none of them in the window of x 100-140 um, y 80-120 um).
+# The check works in tiles of seven global-route cells, and on the flow's cells of 0.57 um it reported markers beside
+# the cells' edges, a via's enclosure next to an edge read as a notch and as end-of-line keep-outs (run 18: 697
+# violations among release 1.1's own wires in try J's windows, and the same markers on the scratch session's DEF);
+# with cells three times as large, none of them stood in the window of x 100-140 um, y 80-120 um.
 # The check runs on cells three times as large, and the flow's grid is set back after it.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]

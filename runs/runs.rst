@@ -99,6 +99,15 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       (try I);
                       sign-off
                       FAIL
+18     patches    4   revision 2's   +3.7      0.0       +2.6       0         0        131,942  28,787
+       of eco/        ECO with the
+       on             old nets
+       7e4ecac        beside the
+                      routes kept
+                      as regular
+                      nets (try
+                      J); SIGNOFF
+                      PASS
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
@@ -115,7 +124,8 @@ clock tree's trunk registers moved, and sign-off <13_signoff.rst>`_, `14 one
 make signoff from an empty build folder <14_signoff.rst>`_, `15 revision 2 as a
 functional ECO on release 1.1 <15_rev2.rst>`_, `16 revision 2's route with the
 old nets held <16_rev2_route.rst>`_, `17 revision 2 with the router's check on
-the spliced layout <17_rev2_check.rst>`_. Run 09's slack is the
+the spliced layout <17_rev2_check.rst>`_, `18 revision 2 with the old nets
+beside the routes kept as regular nets <18_rev2_neighbours.rst>`_. Run 09's slack is the
 ECO stage's reading of the routed design on extracted wires with the flow's
 constraints, since its sign-off run did not come from make signoff. Runs 10
 and 11 give the flow's own view at global route, since neither reached its
@@ -124,4 +134,5 @@ extracted wires with placement estimates for the new nets, and its area is
 release 1.1's synthesized area, to which the patch adds 422 cells. Run 16's
 figures are sign-off's on try F's routed database, its area release 1.1's
 synthesized area, to which the patch adds 436 cells; run 17's are sign-off's
-on try I's, to which the patch adds 446.
+on try I's, to which the patch adds 446; run 18's are sign-off's on try J's
+database, with the same 446 cells added.

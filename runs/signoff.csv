@@ -20,3 +20,24 @@ pamlico_cmp,synth_cells,131787
 pamlico_cmp,timed_endpoints,83376
 pamlico_cmp,uhd_frame_cycles,4.1723e+06
 pamlico_cmp,wire_length_um,980170
+pamlico_cmp_rev2,bench_cycles,33892
+pamlico_cmp_rev2,bench_end_of_frame_cycles,25102
+pamlico_cmp_rev2,bench_frame_cycles,33294
+pamlico_cmp_rev2,bench_frame_samples,16384
+pamlico_cmp_rev2,bench_grey_beats,1000
+pamlico_cmp_rev2,bench_grey_stall_cycles,360
+pamlico_cmp_rev2,bench_register_write_cycles,5
+pamlico_cmp_rev2,cell_area_um2,19743.5
+pamlico_cmp_rev2,core_area_um2,71402
+pamlico_cmp_rev2,die_area_um2,72571
+pamlico_cmp_rev2,excepted_endpoints,980
+pamlico_cmp_rev2,exceptions,14
+pamlico_cmp_rev2,hold_slack_ns,0.002636
+pamlico_cmp_rev2,max_delays_ns,0.8888
+pamlico_cmp_rev2,period_ns,0.8888
+pamlico_cmp_rev2,power_mw,75.3016
+pamlico_cmp_rev2,setup_slack_ns,0.003688
+pamlico_cmp_rev2,synth_cells,131942
+pamlico_cmp_rev2,timed_endpoints,83632
+pamlico_cmp_rev2,uhd_frame_cycles,4.1723e+06
+pamlico_cmp_rev2,wire_length_um,988196
