@@ -114,8 +114,8 @@ def hold(net, shapes):
 
 # The old nets beside the routes stay regular nets with their wires (try J). The router then judges the routes
 # against them as against its own wires, every rule of its check included (corner spacing, end-of-line keep-out),
-# which it did not do against a special net's wires (try I, run 17: sign-off found 96 corner spacings and 77
-# end-of-line and spacing markers between the routes and held wires). These nets get no guide, and the router
+# which it did not do against a special net's wires (try I, run 17, where every old net was special: sign-off found
+# 96 corner spacings and 77 end-of-line and spacing markers beside the patch). These nets get no guide, and the router
 # rips up only a net that has guides (its canRipup), so their wires stay as they are; step 0 routes in the router's
 # incremental mode, which leaves a net that came with wires alone. "Beside" is within ECO_NEIGHBOUR_GCELLS
 # global-route cells of a guide of a net to route.

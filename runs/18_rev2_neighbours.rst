@@ -8,7 +8,11 @@ short and a clock leaf over the slew limit. It ran in run 15's build folder
 revision's synthesis, with ``make rev2 NUM_CORES=8`` on the scripts of
 42893c3: eight threads for the patch, the splice and the check, six for the
 route with jemalloc preloaded, on the 47 GiB machine with no swap file.
-Release 1.1's own stages were not built again. Try J was worked out first
+Release 1.1's own stages were not built again. The record's commit and the
+one after it change comments in eco/revision2_report.tcl and
+eco/revision2_route.py and nothing else in the ECO's scripts, so ``make
+rev2`` will run the ECO again in this build folder (its inputs' stamp
+differs). Try J was worked out first
 in a scratch checkout with a build folder of its own (a copy of run 16's),
 where sessions 2 to 4 ran by hand on the same patched design; what it
 showed is under "How try J was found".
