@@ -56,25 +56,25 @@ reason to split either net. At global route it found two slew violations
 and added three buffers; which nets those were was not read, and the flow's
 report after routing still listed the first net's 21 loads.
 
-==========================================  ==============================  =========
-figure                                      measured (run 07)               limit
-==========================================  ==============================  =========
-setup WNS at SS (signoff, slack)            -4.5 ps, 2 endpoints            0
-hold WNS at SS / TT / FF (signoff, slack)   -8.4 / -3.4 / -7.3 ps           0
-max slew (signoff, electrical)              343.2 ps, 21 to 22 pins over    320 ps
-port skew, clk at SS (signoff, clocks)      31.4 ps                         44.4 ps
-clock slew at TT (signoff, clocks)          42.0 ps                         60 ps
-static IR drop, VDD / VSS (signoff, ir)     1.57% / 1.84%                   3%
-power at TT on the workload (signoff)       72.0 mW, 32.7 mW of it macros   none
-routing (signoff)                           0 opens, shorts or violations   0
-DRC (signoff, drc)                          0 judged violations             0
-LVS (signoff, lvs)                          0 opens, shorts or label faults 0
-utilization (scripts/check_floorplan.py)    44.87% routed                   45 ± 1%
-SLVT share (scripts/check_floorplan.py)     14.1% of 144,161 cells          28%
-scan shift (scripts/scan_shift_sim.py)      16 chains pass                  all
-clk insertion at SS (make clock-report)     476.7 ps mean, 124.2 ps skew    none
-hold buffers named ``hold*``                7,458                           none
-==========================================  ==============================  =========
+==========================================  ================================  =========
+figure                                      measured (run 07)                 limit
+==========================================  ================================  =========
+setup WNS at SS (signoff, slack)            -4.5 ps, 2 endpoints              0
+hold WNS at SS / TT / FF (signoff, slack)   -8.4 / -3.4 / -7.3 ps             0
+max slew (signoff, electrical)              343.2 ps, 21 to 22 pins over      320 ps
+port skew, clk at SS (signoff, clocks)      31.4 ps                           44.4 ps
+clock slew at TT (signoff, clocks)          42.0 ps                           60 ps
+static IR drop, VDD / VSS (signoff, ir)     1.57% / 1.84%                     3%
+power at TT on the workload (signoff)       72.0 mW, 32.7 mW of it macros     none
+routing (signoff)                           0 opens, shorts or violations     0
+DRC (signoff, drc)                          0 judged violations               0
+LVS (signoff, lvs)                          0 opens, shorts or label faults   0
+utilization (scripts/check_floorplan.py)    44.87% routed                     45 ± 1%
+SLVT share (scripts/check_floorplan.py)     14.1% of 144,161 cells            28%
+scan shift (scripts/scan_shift_sim.py)      16 chains pass                    all
+clk insertion at SS (make clock-report)     476.7 ps mean, 124.2 ps skew      none
+hold buffers named ``hold*``                7,458                             none
+==========================================  ================================  =========
 
 Not checked, or checked in part:
 

@@ -256,11 +256,13 @@ Release run
 -----------
 
 ``signoff run signoff/pamlico_cmp_rev2.toml --release -j 6 --out
-build/signoff/rev2_release`` on run 18's database started at 23:58, beside
-the views' check; it had passed lock, size, placement, design, bench,
-coverage, frozen, slack, corners, power and equiv by 00:28, and this
-record's commit came before its verdict. Release 1.2 is not declared from
-it: it is to come from one ``make signoff`` from an empty build folder.
+build/signoff/rev2_release`` on run 18's database, from 23:56 to 00:59
+(63 minutes, beside the views' check and CI), exit 0: **SIGNOFF PASS
+pamlico_cmp_rev2, 30 passed**, record 23 of 23 (the figures that the sign-off
+run above wrote to runs/signoff.csv), lock 1 of 1; not applicable:
+antenna, rebuilt, levels and faults. Release 1.2 is not declared from it:
+it is to come from one ``make signoff`` from an empty build folder, which
+has not been run.
 
 Layout
 ------
