@@ -614,12 +614,12 @@ corner, so their rows are estimates.
 Resets
 ------
 
-``rst_n`` (west) resets the core domain and ``cfg_rst_n`` (east) the
-configuration half of the register port's handshake. Both are active low and
-asynchronous at the pin, and each reaches only two-stage synchronizers, which
-apply it synchronously in both clock domains. The constraints bound each
-reset from its pin to the synchronizers by 888.8 ps and make no hold check
-on it.
+``rst_n`` (west) resets the core domain and both halves of the register
+port's handshake. ``cfg_rst_n`` (east) resets only the register port's
+handshake, both halves of it. Both are active low and asynchronous at the
+pin, and each reaches only two-stage synchronizers, which apply it
+synchronously in both clock domains. The constraints bound each reset from
+its pin to the synchronizers by 888.8 ps and make no hold check on it.
 
 Each reset must be held low for at least 20 ns, with both clocks running at
 their ``func`` periods. That covers its own synchronizer, the other domain's
@@ -660,7 +660,8 @@ not timed at the functional periods, so a capture at speed right after
 ``scan_en`` falls is not supported. Shift changes every flip-flop and writes
 the banks at random, so ``rst_n`` must follow every shift, with the clocks
 back at their ``func`` periods. After a return to ``func`` the reference bus
-is correct again two cycles later.
+is correct again two cycles later, except that ``ref_out_data`` is not
+defined until the first valid beat comes out.
 
 The scan shift simulation passed on every chain of run 07's routed netlist.
 It holds both resets low through the shift, and a shift with a reset high has

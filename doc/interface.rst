@@ -210,9 +210,9 @@ every output drives 10 fF.
      - 50% (shift)
      - scan chain outputs (tied low in the RTL)
 
-The parameter ``REGRESSION_PRODUCTS`` (4 to 14, default 7) sets the number
-of FP32 multipliers and adders of the regression and can be read in
-``PARAMS``. It changes the length of the end of frame and nothing else that
+The parameter ``REGRESSION_PRODUCTS`` (4 to 14, default 4, the value of the
+hardened block) sets the number of FP32 multipliers and adders of the
+regression and can be read in ``PARAMS``. It changes the length of the end of frame and nothing else that
 is seen at the ports.
 
 Sample port
@@ -279,7 +279,8 @@ whether or not ``result_ready`` is 1, so a receiver may wait for
 ``result_valid`` before it raises ``result_ready``.
 
 Every frame returns exactly 520 beats: 8 coefficient beats, then 512 table
-beats in lattice order. ``result_last`` is 1 on beat 519 only.
+beats in lattice order. ``result_last`` is 1 on beat 519 only. While
+``result_ready`` is 1, the 520 beats are offered on 520 successive cycles.
 
 Coefficient i of a target weights feature i of
 f = [1, y, cb, cr, y·cb, y·cr, cb·cr, y·cb·cr], where y, cb and cr are the
@@ -353,6 +354,8 @@ one rising edge of ``clk``, after the request is seen there and before its
 ``reg_ack``. A write takes effect at that edge, and a read returns the values
 that the registers held before it, so a read never sees a change made at its
 own edge. The host must not withdraw a request outside a reset.
+``cfg_clk`` can stop while no register request is pending and neither reset
+is low.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -408,7 +411,10 @@ own edge. The host must not withdraw a request outside a reset.
      - ``FRAME_COUNT``
      - RO
      - 0x00000000
-     - frames whose last result beat was accepted, wraps at 2^32
+     - frames whose last result beat was accepted, wraps at 2^32; counts a
+       frame at the second ``clk`` edge after the edge that accepts its last
+       result beat (a read carried out one or two edges after that
+       acceptance returns the old count; ``STATUS`` bit 4 is already 1 then)
    * - 0x09
      - ``STALL_COUNT``
      - RO
@@ -512,20 +518,30 @@ After ``rst_n`` the block writes zero to every bank row, which takes 64
 cycles. The host writes ``EDGES_A``, ``EDGES_B`` and ``EDGES_C`` in any
 order, then ``EDGE_COMMIT``, and writes ``RIDGE`` at any time before the
 solve of the frame that is to use it. The ingest opens when both the clear
-and the first commit are done, and ``sample_ready`` rises.
+and the first commit are done, and ``sample_ready`` rises: at the 68th
+``clk`` edge after ``rst_n`` rises (the 69th if the reset synchronizer's
+first stage misses the first edge) when the first ``EDGE_COMMIT`` after the
+reset was carried out before, and otherwise at the second ``clk`` edge after
+the edge that carries out that commit, before its ``reg_ack``.
 
 The ingest copies the committed set into its working edges when it accepts
 a frame's first beat, and bins the whole frame with that copy. In the cycle
 after the ``sample_last`` beat is accepted ``sample_ready`` falls, and the
 end of frame runs: drain, mean pass, regression pass, solve, padding sweeps
-and output. The solve takes its copy of ``RIDGE`` at its start. The end of
-frame up to the output takes a fixed number of cycles for a given
-``REGRESSION_PRODUCTS``, whatever the data and the number of samples, and is
-given in Pamlico-CMP specification, End of frame. The output sends 520 beats
-and clears the bank rows behind them. When the last result beat is accepted
-at a rising edge of ``clk``, ``sample_ready`` is 1 from the next rising edge
-on, so the next frame's first beat can be accepted two edges after the last
-result beat at the earliest, and frames never overlap.
+and output. The solve takes its copy of ``RIDGE`` at its start. From the
+issue of the frame's last lane to its bank (``STATUS`` bit 3 rises) to the
+output, the end of frame takes a fixed number of cycles for a given
+``REGRESSION_PRODUCTS`` (P), whatever the data and the number of samples. On
+a frame without bank conflicts, ``result_valid`` rises at the Nth ``clk``
+edge after the edge that accepts the ``sample_last`` beat, with
+N = 17,926 + 512·ceil(52/P), 24,582 at P = 4, and the first result beat can
+be accepted at the next edge. A lane held by a bank conflict near the frame's
+end delays the last lane's issue, and so the output, by a few cycles.
+Pamlico-CMP specification, End of frame, gives each phase. The output
+sends 520 beats and clears the bank rows behind them. When the last result
+beat is accepted at a rising edge of ``clk``, ``sample_ready`` is 1 from the
+next rising edge on, so the next frame's first beat can be accepted two
+edges after the last result beat at the earliest, and frames never overlap.
 
 .. list-table:: Port states through a frame
    :header-rows: 1
@@ -565,17 +581,18 @@ result beat at the earliest, and frames never overlap.
 The frame time runs from the edge that accepts a frame's first beat to the
 edge that accepts its last result beat. A 3840x2160 frame without bank
 conflicts and without back-pressure (4,147,200 beats) must take at most
-4,300,000 cycles.
+4,300,000 cycles. At P = 4 it takes 4,147,199 + 24,582 + 520 = 4,172,301.
 
 Resets
 ------
 
-``rst_n`` resets the core domain. ``cfg_rst_n`` resets only the
-configuration half of the register port's handshake. Each is synchronized
-into both domains and applied synchronously, and either one resets both
-halves of the handshake. A reset takes effect in a domain within three rising
-edges of that domain's clock after its pin falls, and ends within four after
-the pin rises.
+``rst_n`` resets the core domain and both halves of the register port's
+handshake. ``cfg_rst_n`` resets only the register port's handshake, both
+halves of it. Each is synchronized into both domains and applied
+synchronously. A reset takes effect in a domain within three rising edges of
+that domain's clock after its pin falls, and ends within four after the pin
+rises. ``sample_ready`` and ``result_valid`` are 0 after the third ``clk``
+edge, and a transfer can still complete at that edge or an earlier one.
 
 Each reset must be held low for at least 20 ns, with both clocks running at
 their ``func`` periods. The two resets can be asserted and released in any
@@ -628,8 +645,8 @@ A register request that is pending when either reset arrives is not
 acknowledged. If the host keeps ``reg_req`` high, the request is carried out
 once both halves are out of reset, and it can be carried out a second time.
 A request presented in the first cycle after a reset ends is taken in the
-same way. A request that the host withdraws during a reset may have taken
-effect once or not at all.
+same way. A request that the host withdraws during a reset has taken effect
+once, before the reset took effect in the core domain, or not at all.
 
 Reference bus
 -------------
@@ -641,7 +658,9 @@ last valid beat. The valid flip-flops have no reset, so ``ref_out_valid`` is
 known from the second rising edge of ``clk`` after ``ref_in_valid`` is known,
 and ``ref_out_data`` is unknown until the first valid beat comes out. Neither
 reset affects the bus. In mode ``shift`` both stages are in the scan chains,
-and the bus is correct again two cycles after the return to ``func``.
+and the bus is correct again two cycles after the return to ``func``. After a
+return to ``func``, ``ref_out_data`` is not defined until the first valid
+beat comes out.
 
 Requests that meet
 ------------------

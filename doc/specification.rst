@@ -28,8 +28,9 @@ After the last beat, ``sample_ready`` stays low while the end of frame runs:
 the drain, the mean pass, the regression pass, the solve, the padding sweeps
 and the output. The output sends 8 coefficient beats and then 512 table beats
 on the result port, the last with ``result_last`` set, and clears each bank
-row behind the read-out. ``sample_ready`` rises again two cycles after the
-last table beat has been accepted, so frames never overlap.
+row behind the read-out. When the last table beat is accepted at a rising
+edge of ``clk``, ``sample_ready`` is 1 from the next rising edge on, so
+frames never overlap.
 
 Lattice
 -------
@@ -193,8 +194,9 @@ A frame counter of 24 bits counts the frame's samples. When a frame holds
 more than 2^23 - 1 samples the sticky overflow bit (``STATUS`` bit 0) is set,
 and the frame's coefficients and table are undefined. The block still
 completes the frame and returns 520 beats, and the next frame is not
-affected. The bit is set once a frame's count passes 2^23 - 1, however long
-the frame is. The bench cannot run a frame of
+affected. The counter stops at 2^23, so the bit is set one time in a frame,
+when its count passes 2^23 - 1, and a clear after that stands for the rest of
+the frame. The bench cannot run a frame of
 that length, so the status bit is checked by the full-size frame run outside
 the bench.
 
@@ -252,8 +254,14 @@ register, macro read, read data register and sum register. A held lane adds
 at most three cycles, ten in all, which is the limit. Under sustained
 conflicts later beats wait in the skid buffer (four beats deep) and in the
 ingest, and their latency is not bounded by that figure. Uniform random cells
-stall about one cycle in three, because a bank can take a new cell only in a
-slot with no write due.
+offered on every cycle stall about one cycle in three, that is about one
+stall cycle for every two beats, because a bank can take a new cell only in a
+slot with no write due. Gaps in ``sample_valid`` give the block cycles to
+catch up, so a source with gaps sees fewer stall cycles for each beat. In a
+simulation of the RTL with frames of 60,000 beats of uniform random cells (a
+probe that is not part of the bench or the repository), 0.34 of the cycles
+were stalls, 0.51 for each beat; with ``sample_valid`` at 0 in about one
+cycle in five, 0.20 of the cycles and 0.31 for each beat.
 
 The frame's last lane issues in some slot t. The drain ends at t+3, when the
 last write has reached its bank, and the tags are cleared then. Frame control
@@ -263,27 +271,52 @@ End of frame
 ~~~~~~~~~~~~
 
 Frame control runs the end-of-frame phases in a fixed schedule that depends
-on neither the data nor the number of samples:
+on neither the data nor the number of samples. P is the parameter
+``REGRESSION_PRODUCTS`` (4 to 14): the number of FP32 multipliers and adders
+of the regression. The hardened block has P = 4. The table gives each
+phase's length in ``clk`` cycles on a frame without bank conflicts, counted
+from the edge that accepts the ``sample_last`` beat; a phase ends at the edge
+at which the lengths above it and its own add up.
 
-=========  ===================================================  =======================
-phase      work                                                 cycles (P = 7)
-=========  ===================================================  =======================
-drain      last update written                                  3
-mean       512 cells, 5 dividers, means written back            512 x 28 = 14,336
-regress    512 cells, ceil(52/P) cycles a cell                  512 x 8 = 4,096
-solve      ridge, factorization, two substitutions              about 3,000
-pad        3 sweeps x 64 lines                                  about 1,200
-output     8 + 512 beats, rows cleared behind the read-out      520 with no back-pressure
-=========  ===================================================  =======================
+=========  ============================================  ==========  ======================
+phase      work                                          P = 4       any P
+=========  ============================================  ==========  ======================
+issue      the last beat's last lane issued to its bank  4           4
+drain      last update written                           3           3
+mean       512 cells, 5 dividers, means written back     14,348      512 x 28 + 12
+regress    512 cells, ceil(52/P) cycles a cell           6,680       512 x ceil(52/P) + 24
+solve      ridge, factorization, two substitutions       2,568       2,568
+pad        3 sweeps x 64 lines                           977         977
+start      ``result_valid`` rises                        2           2
+total      up to the first result beat offered           24,582      17,926 + 512 x ceil(52/P)
+output     8 + 512 beats, rows cleared behind them       520         520
+=========  ============================================  ==========  ======================
+
+``result_valid`` rises at the 24,582nd edge after the one that accepts the
+``sample_last`` beat at P = 4, the 20,486th at P = 12 and the 19,974th at
+P = 14, and the first result beat can be accepted at the next edge. While
+``result_ready`` is 1 the 520 beats are offered on 520 successive cycles, so
+without back-pressure the last result beat is accepted at the 25,102nd edge
+at P = 4. A lane held by a bank conflict near the frame's end issues later,
+and the issue phase grows by the cycles that it waits. ``STATUS`` bit 3 is
+1 from the end of the issue phase to the acceptance of the last result beat.
+
+The lengths were read at frame control's phase register and at the ports in
+a simulation of the RTL with one-cell frames at P = 4, 12 and 14, a probe
+that is not part of the bench or the repository. The bench's workload run
+(P = 4, no stalls) measures 25,102 cycles from the acceptance of the
+``sample_last`` beat to that of the last result beat (its figure
+``end_of_frame_cycles``), which checks the total at P = 4; the phases and the
+figures at other values of P have no check in the bench.
 
 A 3840x2160 frame without bank conflicts (4,147,200 beats) must take at most
 4,300,000 cycles from the acceptance of its first beat to the acceptance of
-its last result beat. Because the end of frame is a constant, the workload
-run's frame time less its own beats, plus 4,147,200, gives that figure.
-
-P is the parameter ``REGRESSION_PRODUCTS`` (4 to 14): the number of FP32
-multipliers and adders of the regression. The figures in the last column are
-the plan's and are replaced by the bench's measured end-of-frame time.
+its last result beat. At P = 4 it takes 4,147,199 + 24,582 + 520 =
+4,172,301 cycles. Because the end of frame is a constant, the workload run's
+frame time less its own beats, plus 4,147,200, gives that figure. The bench's
+figure ``frame_cycles`` and the full-size frame run (scripts/uhd_frame.py)
+count the edges from the first to the last inclusive, both end edges among
+them, and so give one more: 4,172,302.
 
 End-of-frame bank access
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,9 +388,10 @@ are the exception, because nothing behind them is reset and the bus carries a
 neighbour's traffic through ``rst_n``.
 
 A reset reaches the ports within three rising edges of each clock after its
-pin falls. ``sample_ready`` and ``result_valid`` are low from the third
-``clk`` edge, and ``reg_ack`` from the third ``cfg_clk`` edge. A transfer may
-still complete before then.
+pin falls. ``sample_ready`` and ``result_valid`` are 0 after the third
+``clk`` edge, and a transfer can still complete at that edge or an earlier
+one. ``reg_ack`` is 0 after the second ``cfg_clk`` edge, so a register
+transfer can complete at that edge or an earlier one, never at the third.
 
 =========================  ====================================================
 reset                      effect
