@@ -103,13 +103,7 @@ bench-check:
 # of its minutes and change none of what its checks judge.
 CI_FLOW_ARGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 ENABLE_DPO=0 SKIP_REPORT_METRICS=1
 ci:
-	$(MAKE) -j 4 model-check bench-check rev2-bench-check ci-place NUM_CORES=8 FLOW_VARIANT=ci FLOW_ARGS='$(CI_FLOW_ARGS)'
-
-# revision 2's patched model and bench; its coverage and mutants run in make signoff
-.PHONY: rev2-bench-check
-rev2-bench-check: rev2-sources
-	python3 $(REV2_SOURCE)/model/test_model.py
-	signoff run signoff/pamlico_cmp_rev2.toml --only lock,design,bench -j 4 --out build/signoff/ci_rev2
+	$(MAKE) -j 3 model-check bench-check ci-place NUM_CORES=8 FLOW_VARIANT=ci FLOW_ARGS='$(CI_FLOW_ARGS)'
 
 # sign-off: the whole flow from an empty build folder, the sign-off command, then the project's own checks of what
 # the command doesn't measure; -k runs every check and fails at the end if any failed
@@ -117,16 +111,7 @@ rev2-bench-check: rev2-sources
 
 signoff: finish
 	$(MAKE) eco
-	$(MAKE) -k -j 2 signoff-release signoff-rev2
-
-# release 1.1's sign-off and revision 2's ECO need nothing of each other, so they run side by side
-.PHONY: signoff-release signoff-rev2
-signoff-release:
 	$(MAKE) -k signoff-run scan-sim four-state uhd-frame routed-check clock-report FLOW_VARIANT=$(ECO_VARIANT)
-
-signoff-rev2:
-	$(MAKE) rev2
-	$(MAKE) -k rev2-signoff-run rev2-checks
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff-run:
@@ -181,82 +166,6 @@ eco-finish:
 	$(ORFS) do-gds-merged
 	cp $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
 
-# Revision 2, a functional ECO on the closed release 1.1 database (FLOW_VARIANT base, its ECO variant base_eco).
-# The patches in eco/ apply to copies of the RTL, bench, model and design file in build/rev2/src, which the
-# revision's synthesis and sign-off read. The gate-level patch runs in four OpenROAD sessions (eco/revision2_*) and
-# writes the variant rev2; eco/kept_wires.py then compares the untouched nets' wires with release 1.1's database.
-REV2_SOURCE := build/rev2/src
-REV2_RESULTS := $(WORK_HOME)/results/asap7/pamlico_cmp/rev2
-REV2_START := $(WORK_HOME)/results/asap7/pamlico_cmp/base_eco
-# worker size of the first step of the patch's detailed route, in global-route cells (the router's default)
-REV2_WORKER_SIZE ?= 7
-# attempts of sessions 2 to 4: the first routes the patch, each later one routes again the nets in the violations that
-# the last one's check found
-REV2_ATTEMPTS ?= 4
-REV2_LOGS := $(WORK_HOME)/logs/asap7/pamlico_cmp/rev2
-.PHONY: rev2-sources rev2-synth rev2 rev2-image rev2-signoff-run rev2-checks
-
-# the copy is patched in a staging folder and synchronized by content, so that an unchanged file keeps its date
-# and the revision's synthesis is not redone
-rev2-sources:
-	rm -rf build/rev2/stage
-	mkdir -p build/rev2/stage $(REV2_SOURCE)
-	cp -r rtl tb model scripts tests design.json build/rev2/stage/
-	cd build/rev2/stage && for patch in $(CURDIR)/eco/*.patch; do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
-	rsync -rc --delete build/rev2/stage/ $(REV2_SOURCE)/
-	python3 eco/design_file.py $(REV2_SOURCE)/design.json $(REV2_SOURCE) build/rev2/design.json
-
-rev2-synth: rev2-sources
-	$(ORFS) synth FLOW_VARIANT=rev2 \
-	  VERILOG_FILES='$(CURDIR)/$(REV2_SOURCE)/rtl/pamlico_pkg.sv $(filter-out %/pamlico_pkg.sv,$(sort $(wildcard $(CURDIR)/$(REV2_SOURCE)/rtl/*.sv)))'
-
-# The ECO's sessions run again only when their inputs' content changes: the scripts, the revision's netlist and
-# release 1.1's database.
-REV2_INPUTS = eco/module_cells.py eco/patch_procs.tcl eco/revision2_patch.tcl eco/revision2_hold.tcl \
-  eco/route_free_nets.txt eco/revision2_route.py eco/route_workers.py eco/revision2_report.tcl eco/kept_wires.py $(REV2_RESULTS)/1_2_yosys.v \
-  $(REV2_START)/6_final.odb
-rev2: rev2-synth
-	@if [ -f $(REV2_RESULTS)/6_final.gds ] && sha256sum $(REV2_INPUTS) | cmp -s - $(REV2_RESULTS)/eco_inputs.sha256; \
-	then echo "rev2: the ECO's inputs are unchanged, its database stands"; else $(MAKE) rev2-eco; fi
-	python3 eco/frozen_table.py $(REV2_RESULTS) > build/rev2/frozen.toml
-	@cmp -s build/rev2/frozen.toml signoff/pamlico_cmp_rev2.frozen.toml || \
-	  { echo "rev2: the ECO moved other pins than signoff/pamlico_cmp_rev2.frozen.toml lists" >&2; exit 1; }
-
-.PHONY: rev2-eco
-rev2-eco: route-env-check
-	rm -f $(REV2_RESULTS)/eco_inputs.sha256 $(REV2_RESULTS)/6_final.gds
-	python3 eco/module_cells.py $(REV2_RESULTS)/1_2_yosys.v stall_counter ingest/stalls $(REV2_RESULTS)/eco_cells.tcl
-	cp $(REV2_START)/6_final.odb $(REV2_RESULTS)/eco_start.odb
-	cp $(REV2_START)/6_final.sdc $(REV2_RESULTS)/eco_start.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_patch.tcl RUN_LOG_NAME_STEM=rev2_1_patch FLOW_VARIANT=rev2 \
-	  ECO_CELLS=$(REV2_RESULTS)/eco_cells.tcl ECO_SOURCE_DIR=$(WORK_HOME)/results/asap7/pamlico_cmp/base \
-	  ECO_SOURCE_SPEF=$(REV2_START)/6_final.spef
-	rm -f $(addprefix $(REV2_RESULTS)/,eco_route_more_nets.txt eco_spliced.odb eco_repair_nets.txt eco_route_all_nets.txt)
-	for attempt in $$(seq 1 $(REV2_ATTEMPTS)); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_hold.tcl RUN_LOG_NAME_STEM=rev2_2_hold_$$attempt FLOW_VARIANT=rev2 \
-	    || exit 1; \
-	  before=$$(cat $(REV2_RESULTS)/eco_route_more_nets.txt 2>/dev/null | wc -l); \
-	  if $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_route.py RUN_LOG_NAME_STEM=rev2_3_route_$$attempt \
-	    FLOW_VARIANT=rev2 NUM_CORES=$(ROUTE_CORES) ECO_WORKER_SIZE=$(REV2_WORKER_SIZE) ECO_ATTEMPT=$$attempt; then \
-	    python3 eco/route_workers.py $(REV2_LOGS)/rev2_3_route_$$attempt.log || exit 1; \
-	    rm -f $(REV2_RESULTS)/eco_route_more_nets.txt $(REV2_RESULTS)/eco_repair_nets.txt; \
-	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision2_report.tcl RUN_LOG_NAME_STEM=rev2_4_report_$$attempt \
-	      FLOW_VARIANT=rev2 ECO_ATTEMPT=$$attempt ECO_ATTEMPTS=$(REV2_ATTEMPTS); then break; fi; \
-	    if [ ! -s $(REV2_RESULTS)/eco_repair_nets.txt ]; then echo "rev2-eco: session 4 failed" >&2; exit 1; fi; \
-	    echo "rev2-eco: attempt $$attempt's check left violations with the patch; attempt $$((attempt + 1)) routes their nets again"; \
-	  else \
-	    after=$$(cat $(REV2_RESULTS)/eco_route_more_nets.txt 2>/dev/null | wc -l); \
-	    if [ $$after -le $$before ]; then echo "rev2-eco: the route failed" >&2; exit 1; fi; \
-	    echo "rev2-eco: attempt $$attempt's route left violations with old nets; attempt $$((attempt + 1)) routes them too"; \
-	  fi; \
-	  if [ $$attempt = $(REV2_ATTEMPTS) ]; then echo "rev2-eco: no attempt left" >&2; exit 1; fi; \
-	done
-	$(OPENROAD) -no_splash -python eco/kept_wires.py $(REV2_START)/6_final.odb $(REV2_RESULTS)/6_1_fill.odb \
-	  $(REV2_RESULTS)/eco_route_all_nets.txt > $(REV2_LOGS)/rev2_5_kept_wires.log 2>&1; \
-	  status=$$?; cat $(REV2_LOGS)/rev2_5_kept_wires.log; exit $$status
-	$(MAKE) eco-finish FLOW_VARIANT=rev2
-	sha256sum $(REV2_INPUTS) > $(REV2_RESULTS)/eco_inputs.sha256
-
 # Probe of the router's worker size on the flow's own detailed route, from FLOW_VARIANT's global route, in a build
 # folder of its own; the flow itself keeps the router's default
 PROBE_HOME ?= build/route_probe
@@ -269,24 +178,3 @@ route-probe: $(RESULTS)/5_1_grt.odb route-env-check
 	  WORK_HOME=$(abspath $(PROBE_HOME))/flow FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(ROUTE_CORES) \
 	  DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/eco/route_probe.tcl RUN_LOG_NAME_STEM=route_probe \
 	  PROBE_WORKER_SIZE=$(PROBE_WORKER_SIZE)
-
-# the routed picture with the ECO's cells marked in magenta
-rev2-image: $(REV2_RESULTS)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/image.tcl RUN_LOG_NAME_STEM=rev2_image FLOW_VARIANT=rev2 IMAGE_STAGE=6_final
-
-rev2-signoff-run:
-	signoff run signoff/pamlico_cmp_rev2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-
-# the project's own checks on revision 2's database, with the patched bench and RTL
-rev2-checks:
-	$(MAKE) -k rev2-scan-sim rev2-four-state rev2-uhd-frame routed-check clock-report FLOW_VARIANT=rev2
-
-.PHONY: rev2-scan-sim rev2-four-state rev2-uhd-frame
-rev2-scan-sim:
-	python3 scripts/scan_shift_sim.py --odb $(REV2_RESULTS)/6_final.odb --build build/scan_sim/rev2
-
-rev2-four-state:
-	python3 $(REV2_SOURCE)/scripts/four_state_sim.py
-
-rev2-uhd-frame:
-	python3 $(REV2_SOURCE)/scripts/uhd_frame.py

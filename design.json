@@ -9,6 +9,7 @@
     "rtl/fp32_add.sv",
     "rtl/fp32_mul.sv",
     "rtl/fp32_div.sv",
+    "rtl/stall_counter.sv",
     "rtl/ingest.sv",
     "rtl/crossbar.sv",
     "rtl/bank_update.sv",
@@ -70,7 +71,8 @@
       "+test=reset_cfg",
       "+test=reset_min +seed=1",
       "+test=ref_bus",
-      "+test=results"
+      "+test=results",
+      "+test=stall_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -282,6 +282,42 @@ def reset():
     return [frame_of(pairs, DEFAULT_EDGES, 0x3A83126F)]
 
 
+# Frames of known conflict structure for the stall count, each ending in a beat whose two lanes name one cell, so
+# that the bench can offer it after a gap at a chosen edge. They hold one cell, conflict-free pairs of banks 2k
+# and 2k+1 with one beat whose lanes name two cells of bank 2k, two cells of bank 0 in every beat with the rows in
+# turn, and two cells of bank k mod 8 in beat k.
+def stall_count():
+    generator = Generator(13)
+    luma = luma_values(DEFAULT_EDGES)
+    last_cell = (4, 6, 2)
+
+    def lane(cell):
+        return sample_in_cell(generator, cell, luma)
+
+    def cell_at(bank, row):
+        cb, cr = row >> 3, row & 7
+        return ((bank - cb - 3 * cr) % 8, cb, cr)
+
+    one = [(lane((2, 5, 1)), lane((2, 5, 1))) for _ in range(12)]
+
+    single = []
+    for i in range(16):
+        bank = 2 * (i % 4)
+        if i == 6:
+            single.append((lane(cell_at(bank, 9)), lane(cell_at(bank, 50))))
+        else:
+            single.append((lane(cell_in_bank(generator, bank)), lane(cell_in_bank(generator, bank + 1))))
+
+    bank_zero = [(lane(cell_at(0, (2 * i) % 64)), lane(cell_at(0, (2 * i + 1) % 64))) for i in range(16)]
+    rotating = [(lane(cell_at(i % 8, 3 * i % 64)), lane(cell_at(i % 8, (3 * i + 17) % 64))) for i in range(16)]
+
+    frames = []
+    for pairs in (one, single, bank_zero, rotating):
+        closing = one[-1] if pairs is one else (lane(last_cell), lane(last_cell))
+        frames.append(frame_of(pairs[:-1] + [closing], DEFAULT_EDGES, fp32_power_of_two(-12)))
+    return frames
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "random": random_frames,
@@ -295,6 +331,7 @@ CASE_BUILDERS = {
     "special": special,
     "meet": meet,
     "negative_ridge": negative_ridge,
+    "stall_count": stall_count,
 }
 
 

@@ -8,6 +8,7 @@ BANKS = 8
 LANE_BITS = 54
 COUNT_LIMIT = (1 << 23) - 1
 RESULT_BEATS = 8 + CELLS
+STALL_LIMIT = (1 << 32) - 1
 
 Frame = namedtuple("Frame", "beats edges ridge")
 Status = namedtuple("Status", "overflow pivot")
@@ -231,3 +232,42 @@ def run_frames(frames):
         results.extend(result_beats(detail["coefficients"], detail["table"]))
         statuses.append(detail["status"])
     return results, statuses
+
+
+# stall count at the sample port
+
+def stall_counts(trace, limit=STALL_LIMIT):
+    """Closed frames' STALL_COUNT values from (sample_valid, sample_ready, sample_last, rst) at each clk edge.
+
+    A frame opens at the edge that accepts its first beat and closes at the edge that accepts its sample_last
+    beat. Edges strictly between the two with sample_valid 1 and sample_ready 0 are counted, up to limit. An
+    edge with rst set abandons the frame in progress, whose count is never reported.
+    """
+    counts = []
+    open_frame = False
+    count = 0
+    for valid, ready, last, rst in trace:
+        if rst:
+            open_frame = False
+            count = 0
+        elif valid and ready:
+            if not open_frame:
+                open_frame = True
+                count = 0
+            if last:
+                counts.append(count)
+                open_frame = False
+                count = 0
+        elif open_frame and valid and count < limit:
+            count += 1
+    return counts
+
+
+def stall_register(trace, limit=STALL_LIMIT):
+    """STALL_COUNT after the trace's last edge: the last frame closed since the last rst edge, or 0."""
+    start = 0
+    for n, (_, _, _, rst) in enumerate(trace):
+        if rst:
+            start = n + 1
+    counts = stall_counts(trace[start:], limit)
+    return counts[-1] if counts else 0

@@ -200,5 +200,65 @@ coefficients = numpy.array([fp32.to_float(c) for c in detail["coefficients"]]).r
 check("no pivot on a smooth frame", detail["status"], model.Status(0, 0))
 check("solve agrees with float64 within 1e-3", float(numpy.max(numpy.abs(coefficients - solution))) < 1e-3, True)
 
+# stall count from a port trace of (sample_valid, sample_ready, sample_last, rst) per clk edge
+
+BEAT = (1, 1, 0, 0)
+LAST = (1, 1, 1, 0)
+STALL = (1, 0, 0, 0)
+GAP = (0, 1, 0, 0)
+IDLE = (0, 0, 0, 0)
+RESET = (0, 0, 0, 1)
+WAITING = (1, 0, 1, 0)
+
+check("stall: one-cell frame at full rate", model.stall_counts([BEAT] * 7 + [LAST]), [0])
+check("stall: one-beat frame", model.stall_counts([IDLE, LAST, IDLE]), [0])
+check("stall: held beats counted", model.stall_counts([BEAT, BEAT, STALL, STALL, BEAT, STALL, LAST]), [3])
+check("stall: gaps with ready low not counted", model.stall_counts([BEAT, STALL, IDLE, IDLE, STALL, BEAT, GAP, LAST]), [2])
+check("stall: waiting before the first beat and after the last not counted",
+      model.stall_counts([WAITING] * 70 + [BEAT, STALL, LAST] + [WAITING] * 600), [1])
+check("stall: each frame from zero", model.stall_counts([BEAT, STALL, STALL, LAST, WAITING, WAITING, BEAT, STALL, LAST]),
+      [2, 1])
+check("stall: rst in mid-frame abandons the count",
+      model.stall_counts([BEAT, STALL, LAST, BEAT, STALL, STALL, STALL, RESET, RESET] + [WAITING] * 64 + [BEAT, STALL, LAST]),
+      [1, 1])
+check("stall: register cleared by rst", model.stall_register([BEAT, STALL, STALL, LAST, BEAT, STALL, RESET, IDLE]), 0)
+check("stall: register holds the last closed frame", model.stall_register([BEAT, STALL, LAST, RESET, BEAT, STALL, STALL, LAST,
+                                                                           BEAT, STALL]), 2)
+check("stall: saturation", model.stall_counts([BEAT] + [STALL] * 9 + [LAST, BEAT, STALL, LAST], limit=5), [5, 1])
+check("stall: saturated count copied", model.stall_register([BEAT] + [STALL] * 6 + [LAST], limit=5), 5)
+check("stall: 32-bit limit", model.STALL_LIMIT, 0xFFFFFFFF)
+
+# edges from the first beat to the sample_last beat are beats - 1, plus stalls, plus gaps
+generator = random.Random(13)
+identity_misses = 0
+frames_seen = 0
+for _ in range(200):
+    trace = [(generator.random() < 0.7, generator.random() < 0.6, generator.random() < 0.05, generator.random() < 0.002)
+             for _ in range(400)]
+    counts = model.stall_counts(trace)
+    spans = []
+    first = None
+    beats = gaps = 0
+    for n, (valid, ready, last, rst) in enumerate(trace):
+        if rst:
+            first = None
+        elif valid and ready:
+            if first is None:
+                first, beats, gaps = n, 0, 0
+            beats += 1
+            if last:
+                spans.append((n - first, beats, gaps))
+                first = None
+        elif first is not None and not valid:
+            gaps += 1
+    frames_seen += len(spans)
+    if len(spans) != len(counts):
+        identity_misses += 1
+        continue
+    for (span, beats, gaps), count in zip(spans, counts):
+        if span != beats - 1 + count + gaps:
+            identity_misses += 1
+check(f"stall: cycle identity over {frames_seen} random frames", identity_misses, 0)
+
 print(f"model self check: {checks} checks, {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -10,6 +10,7 @@ module ingest
   input  logic                        frame_start,
   input  logic [EDGES*10-1:0]         committed_edges,
   output logic                        frame_first,
+  output logic [31:0]                 stall_count,
   output logic                        overflow_set,
   output logic                        beat_valid,
   input  logic                        beat_ready,
@@ -48,6 +49,16 @@ module ingest
       frame_first <= first_pending & accept;
     end
   end
+
+  stall_counter stalls (
+    .clk(clk),
+    .rst(rst),
+    .frame_open(open),
+    .sample_valid(sample_valid),
+    .sample_ready(sample_ready),
+    .sample_last(sample_last),
+    .stall_count(stall_count)
+  );
 
   // working edges follow the committed set until the frame's first beat
   logic [EDGES-1:0][9:0] edges;

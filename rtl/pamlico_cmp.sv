@@ -45,6 +45,11 @@ module pamlico_cmp
   logic core_reset_n_port;
   logic port_rst;
 
+  // the units' handshake registers, before the port's reset mask
+  logic ingest_ready;
+  logic output_valid;
+  logic output_last;
+
   logic ingest_clk;
   logic end_of_frame_clk;
   logic [BANKS-1:0] bank_clk;
@@ -103,6 +108,7 @@ module pamlico_cmp
   logic [BANKS-1:0][ACCESS_BITS-1:0] output_access;
   logic [SUMS-1:0][31:0] sums;
   logic [COEFFICIENTS-1:0][31:0] coefficients;
+  logic [31:0] stall_count;
 
   // reset synchronizers
   sync_cell core_reset_sync (
@@ -195,7 +201,8 @@ module pamlico_cmp
     .pivot_set(pivot_set),
     .end_of_frame(end_of_frame),
     .ingest_open(ingest_open),
-    .frame_done(frame_done)
+    .frame_done(frame_done),
+    .stall_count(stall_count)
   );
 
   // frame control
@@ -244,7 +251,7 @@ module pamlico_cmp
     .clk(ingest_clk),
     .rst(rst),
     .sample_valid(sample_valid),
-    .sample_ready(sample_ready),
+    .sample_ready(ingest_ready),
     .sample_last(sample_last),
     .sample_data(sample_data),
     .frame_start(frame_start),
@@ -252,6 +259,7 @@ module pamlico_cmp
     // verilator lint_off PINCONNECTEMPTY
     .frame_first(),
     // verilator lint_on PINCONNECTEMPTY
+    .stall_count(stall_count),
     .overflow_set(overflow_set),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
@@ -342,11 +350,18 @@ module pamlico_cmp
     .access(output_access),
     .response_valid(unit_response_valid),
     .response_data(unit_response_data),
-    .result_valid(result_valid),
+    .result_valid(output_valid),
     .result_ready(result_ready),
-    .result_last(result_last),
+    .result_last(output_last),
     .result_data(result_data)
   );
+
+  // The handshake registers follow the synchronized core reset one edge late, so the ports mask them with it: no
+  // sample or result beat completes at an edge at which the logic behind the port is in reset. result_last stays 0
+  // while result_valid is 0.
+  assign sample_ready = ingest_ready && !rst;
+  assign result_valid = output_valid && !rst;
+  assign result_last = output_last && result_valid;
 
   // reference bus
   reference_bus reference (

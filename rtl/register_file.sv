@@ -25,7 +25,8 @@ module register_file
   input  logic pivot_set,
   input  logic end_of_frame,
   input  logic ingest_open,
-  input  logic frame_done
+  input  logic frame_done,
+  input  logic [31:0] stall_count
 );
 
   localparam logic [5:0] ADDRESS_ID = 6'h00;
@@ -37,8 +38,9 @@ module register_file
   localparam logic [5:0] ADDRESS_RIDGE = 6'h06;
   localparam logic [5:0] ADDRESS_STATUS = 6'h07;
   localparam logic [5:0] ADDRESS_FRAME_COUNT = 6'h08;
+  localparam logic [5:0] ADDRESS_STALL_COUNT = 6'h09;
 
-  localparam logic [31:0] ID_VALUE = 32'h434D5001;
+  localparam logic [31:0] ID_VALUE = 32'h434D5002;
   localparam logic [EDGES*10-1:0] EDGES_RESET = {10'd896, 10'd768, 10'd640, 10'd512, 10'd384, 10'd256, 10'd128};
 
   logic request_seen;
@@ -85,6 +87,7 @@ module register_file
       ADDRESS_RIDGE: read_value = ridge;
       ADDRESS_STATUS: read_value = {27'b0, ingest_open, end_of_frame, edges_ready, pivot, overflow};
       ADDRESS_FRAME_COUNT: read_value = frame_count;
+      ADDRESS_STALL_COUNT: read_value = stall_count;
       default: read_value = 32'd0;
     endcase
   end

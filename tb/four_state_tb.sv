@@ -18,7 +18,8 @@ module four_state_tb;
   localparam logic [5:0] ADDRESS_EDGES_A = 6'h02;
   localparam logic [5:0] ADDRESS_EDGE_COMMIT = 6'h05;
   localparam logic [5:0] ADDRESS_STATUS = 6'h07;
-  localparam logic [31:0] ID_VALUE = 32'h434D5001;
+  localparam logic [5:0] ADDRESS_STALL_COUNT = 6'h09;
+  localparam logic [31:0] ID_VALUE = 32'h434D5002;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -141,6 +142,28 @@ module four_state_tb;
     end
   end
 
+  // stall cycles of the frame from the sample port: sample_valid 1 and sample_ready 0 strictly between the
+  // edges that accept the first beat and the sample_last beat
+  bit stall_open = 1'b0;
+  int stall_cycles = 0;
+  int stall_closed = -1;
+
+  always begin
+    @(negedge clk);
+    #(CLK_PERIOD / 4.0);
+    if (core_checked && rst_n) begin
+      if (sample_valid === 1'b1 && sample_ready === 1'b1) begin
+        if (!stall_open)
+          stall_cycles = 0;
+        stall_open = sample_last !== 1'b1;
+        if (sample_last === 1'b1)
+          stall_closed = stall_cycles;
+      end else if (stall_open && sample_valid === 1'b1 && sample_ready === 1'b0) begin
+        stall_cycles++;
+      end
+    end
+  end
+
   // neighbour traffic on the reference bus, known from the start
   always @(negedge clk) begin
     ref_in_valid = $urandom_range(0, 99) < 40;
@@ -216,6 +239,9 @@ module four_state_tb;
     register_transfer(1'b0, ADDRESS_ID, 32'h0, value);
     if (value !== ID_VALUE)
       fail($sformatf("ID reads %h", value));
+    register_transfer(1'b0, ADDRESS_STALL_COUNT, 32'h0, value);
+    if (value !== 32'h0)
+      fail($sformatf("STALL_COUNT reads %h after reset", value));
 
     // a short frame once the ingest opens
     register_transfer(1'b1, ADDRESS_EDGE_COMMIT, 32'h1, value);
@@ -264,6 +290,9 @@ module four_state_tb;
     register_transfer(1'b0, ADDRESS_STATUS, 32'h0, value);
     if ($isunknown(value))
       fail($sformatf("STATUS reads %h", value));
+    register_transfer(1'b0, ADDRESS_STALL_COUNT, 32'h0, value);
+    if (value !== 32'(stall_closed))
+      fail($sformatf("STALL_COUNT reads %h, the sample port showed %0d stall cycles", value, stall_closed));
     finish_run();
   end
 

@@ -29,11 +29,13 @@ module pamlico_cmp_tb;
   localparam logic [5:0] ADDRESS_RIDGE = 6'h06;
   localparam logic [5:0] ADDRESS_STATUS = 6'h07;
   localparam logic [5:0] ADDRESS_FRAME_COUNT = 6'h08;
-  localparam logic [31:0] ID_VALUE = 32'h434D5001;
+  localparam logic [5:0] ADDRESS_STALL_COUNT = 6'h09;
+  localparam logic [31:0] ID_VALUE = 32'h434D5002;
   localparam logic [31:0] PARAMS_VALUE = 32'd4;
   localparam logic [31:0] EDGES_A_RESET = {2'b0, 10'd384, 10'd256, 10'd128};
   localparam logic [31:0] EDGES_B_RESET = {2'b0, 10'd768, 10'd640, 10'd512};
   localparam logic [31:0] EDGES_C_RESET = {22'b0, 10'd896};
+  localparam logic [31:0] STALL_LIMIT = 32'hFFFF_FFFF;
 
   // status bits
   localparam int STATUS_PIVOT = 1;
@@ -175,7 +177,11 @@ module pamlico_cmp_tb;
     string folder;
     int total;
     int last_index;
+`ifdef CASE_FOLDER
+    folder = {`CASE_FOLDER, name, "/"};
+`else
     folder = {"tests/cases/", name, "/"};
+`endif
     case_name = name;
     count_words[0] = '1;
     count_words[1] = '1;
@@ -357,6 +363,20 @@ module pamlico_cmp_tb;
   bit previous_sample_ready = 1'b0;
   int ready_rise_cycle = 0;
 
+  // stall count monitor from the sample port alone, with the register's history as (step cycle, value) pairs
+  bit stall_known = 1'b0;
+  bit stall_open = 1'b0;
+  logic [31:0] stall_running = '0;
+  logic [31:0] stall_expected = '0;
+  int stall_beats = 0;
+  int stall_gaps = 0;
+  int stall_first_cycle = 0;
+  int closed_beats = 0;
+  int closed_gaps = 0;
+  int closed_span = 0;
+  int stall_change_cycle [$];
+  logic [31:0] stall_change_value [$];
+
   // a frame played against two expectations, frames 0 and 1 of the case
   bit race_compare = 1'b0;
   bit race_old = 1'b0;
@@ -433,6 +453,7 @@ module pamlico_cmp_tb;
 
     sample_accepted = sample_valid && sample_ready;
     result_accepted = result_valid && result_ready;
+    stall_step();
 
     if (core_armed && rst_n) begin
       if (sample_ready && release_edges <= CLEAR_CYCLES)
@@ -540,6 +561,63 @@ module pamlico_cmp_tb;
       fatal("cycle limit of the run reached");
   endfunction
 
+  // edges strictly between the acceptance of a frame's first beat and of its sample_last beat, with sample_valid 1
+  // and sample_ready 0, counted from the first rst_n on
+  function automatic void stall_step();
+    if (!rst_n) begin
+      if (!stall_known || stall_expected != 0) begin
+        stall_change_cycle.push_back(cycle);
+        stall_change_value.push_back(32'h0);
+      end
+      stall_known = 1'b1;
+      stall_open = 1'b0;
+      stall_running = '0;
+      stall_expected = '0;
+      return;
+    end
+    if (!stall_known)
+      return;
+
+    if (sample_accepted) begin
+      if (!stall_open) begin
+        stall_open = 1'b1;
+        stall_running = '0;
+        stall_beats = 0;
+        stall_gaps = 0;
+        stall_first_cycle = cycle;
+      end
+      stall_beats++;
+      if (sample_last) begin
+        stall_open = 1'b0;
+        stall_expected = stall_running;
+        closed_beats = stall_beats;
+        closed_gaps = stall_gaps;
+        closed_span = cycle - stall_first_cycle;
+        stall_change_cycle.push_back(cycle);
+        stall_change_value.push_back(stall_running);
+      end
+    end else if (stall_open) begin
+      if (!sample_valid)
+        stall_gaps++;
+      else if (stall_running != STALL_LIMIT)
+        stall_running++;
+    end
+  endfunction
+
+  // a read requested at step cycle request and acknowledged by step cycle ack is carried out at an edge between,
+  // and a value in the history holds for edges after its step
+  function automatic bit stall_read_matches(input logic [31:0] value, input int request, input int ack);
+    logic [31:0] held;
+    held = '0;
+    foreach (stall_change_cycle[i]) begin
+      if (stall_change_cycle[i] < request)
+        held = stall_change_value[i];
+      else if (stall_change_cycle[i] <= ack && value == stall_change_value[i])
+        return 1'b1;
+    end
+    return value == held;
+  endfunction
+
   // cfg_clk monitor
   bit config_ack_seen = 1'b0;
   logic [31:0] config_ack_data = '0;
@@ -574,6 +652,7 @@ module pamlico_cmp_tb;
   // sample port driver: 0 idle, 1 driven by a task, 2 random traffic
   int sample_mode = 0;
   int sample_gap_pct = 0;
+  int sample_withdraw_pct = 0;
 
   function automatic logic [107:0] random_sample();
     logic [107:0] value;
@@ -612,6 +691,7 @@ module pamlico_cmp_tb;
   endtask
 
   // streams beats [start, stop) of frame f; the first one follows the previous frame's last without a gap if asked
+  // and is held until taken, later ones can be withdrawn for a cycle while sample_ready is low
   task automatic stream_beats(input int f, input int start, input int stop, input bit first_without_gap);
     sample_mode = 1;
     for (int i = start; i < stop; i++) begin
@@ -624,9 +704,16 @@ module pamlico_cmp_tb;
         end
       end
       offer_beat(f, i);
-      do
+      do begin
         @(negedge clk);
-      while (!sample_accepted);
+        if (i > start && !sample_accepted && !sample_ready && $urandom_range(0, 99) < sample_withdraw_pct) begin
+          sample_valid = 1'b0;
+          sample_last = 1'($urandom);
+          sample_data = random_sample();
+          @(negedge clk);
+          offer_beat(f, i);
+        end
+      end while (!sample_accepted);
     end
   endtask
 
@@ -692,6 +779,8 @@ module pamlico_cmp_tb;
   int transfer_cycles = 0;
   realtime transfer_request_time = 0.0;
   realtime transfer_ack_time = 0.0;
+  int transfer_request_cycle = 0;
+  int transfer_ack_cycle = 0;
 
   task automatic acquire_register_port();
     while (register_busy)
@@ -736,8 +825,10 @@ module pamlico_cmp_tb;
     reg_addr = address;
     reg_wdata = data;
     transfer_request_time = $realtime;
+    transfer_request_cycle = cycle;
     wait_register_ack(read_data);
     transfer_ack_time = $realtime - 1.5 * cfg_period_ns;
+    transfer_ack_cycle = cycle;
     transfer_interrupted = reset_count != resets_before || !rst_n;
     if (write && transfer_interrupted)
       shadow_either(address, data);
@@ -755,10 +846,10 @@ module pamlico_cmp_tb;
     register_transfer(1'b0, address, 32'h0, data);
   endtask
 
-  // compares a read with the register map; STATUS and FRAME_COUNT only when given
+  // compares a read with the register map; STATUS and FRAME_COUNT only when given, STALL_COUNT with the monitor
   function automatic void check_register(input logic [5:0] address, input logic [31:0] value,
                                          input int status_expected, input int count_expected, input string context_text);
-    if (transfer_interrupted && address >= ADDRESS_EDGES_A && address <= ADDRESS_FRAME_COUNT)
+    if (transfer_interrupted && address >= ADDRESS_EDGES_A && address <= ADDRESS_STALL_COUNT)
       return;
     case (address)
       ADDRESS_ID:
@@ -789,6 +880,9 @@ module pamlico_cmp_tb;
       ADDRESS_FRAME_COUNT:
         if (count_expected >= 0 && value != 32'(count_expected))
           fail($sformatf("%s: FRAME_COUNT reads %0d, expected %0d", context_text, value, count_expected));
+      ADDRESS_STALL_COUNT:
+        if (stall_known && !stall_read_matches(value, transfer_request_cycle, transfer_ack_cycle))
+          fail($sformatf("%s: STALL_COUNT reads %0d, the port monitor gives %0d", context_text, value, stall_expected));
       default:
         if (value != 0)
           fail($sformatf("%s: unmapped address %h reads %h", context_text, address, value));
@@ -982,6 +1076,7 @@ module pamlico_cmp_tb;
       while (!frame_done[f])
         @(negedge clk);
       read_and_check(ADDRESS_FRAME_COUNT, -1, frames_since_reset, $sformatf("after frame %0d", f));
+      read_and_check(ADDRESS_STALL_COUNT, -1, -1, $sformatf("after frame %0d", f));
       $display("case %s frame %0d: %0d beats, first beat at cycle %0d, last beat %0d, first result %0d, last result %0d, %0d stall cycles",
                case_name, f, frame_beats[f], first_accept_cycle[f], last_accept_cycle[f], first_result_cycle[f],
                last_result_cycle[f], frame_stalls[f]);
@@ -1063,10 +1158,11 @@ module pamlico_cmp_tb;
     logic [5:0] address;
     logic [31:0] value;
     while (background_reads) begin
-      case ($urandom_range(0, 3))
+      case ($urandom_range(0, 4))
         0: address = ADDRESS_ID;
         1: address = ADDRESS_PARAMS;
         2: address = ADDRESS_EDGE_COMMIT;
+        3: address = ADDRESS_STALL_COUNT;
         default: address = 6'($urandom_range(9, 63));
       endcase
       register_read(address, value);
@@ -1079,6 +1175,7 @@ module pamlico_cmp_tb;
   task automatic run_random();
     power_up();
     sample_gap_pct = 30;
+    sample_withdraw_pct = 40;
     result_ready_pct = 60;
     background_reads = 1'b1;
     fork
@@ -1465,6 +1562,7 @@ module pamlico_cmp_tb;
   // made at the same time after a repeat boundary is carried out at the same clk edge in every frame
   int clock_repeat = 0;
   realtime anchor_time = 0.0;
+  int anchor_cycle_value = 0;
   int race_lead_cycles [$];
   bit race_took_new [$];
 
@@ -1757,6 +1855,436 @@ module pamlico_cmp_tb;
     check_all_registers(-1, frames_since_reset, "after the meet frames");
   endtask
 
+  // stall count: directed frames, the order of a read against the sample_last acceptance, and resets
+  localparam int STALL_ONE_CELL = 0;
+  localparam int STALL_SINGLE = 1;
+  localparam int STALL_BANK_ZERO = 2;
+  localparam int STALL_ROTATING = 3;
+  localparam int STALL_REQUEST_CYCLES = 130;
+  localparam int STALL_BODY_START = 4;
+  localparam int STALL_SWEEP = 10;
+
+  int stall_tie = -1;
+  realtime stall_request_offset = -1.0;
+  bit stall_body_done = 1'b0;
+
+  function automatic void clear_progress_of(input int f);
+    first_beat_seen[f] = 1'b0;
+    last_beat_seen[f] = 1'b0;
+    first_result_seen[f] = 1'b0;
+    first_offer_seen[f] = 1'b0;
+    frame_done[f] = 1'b0;
+    frame_stalls[f] = 0;
+  endfunction
+
+  function automatic string stall_frame_name(input int f);
+    case (f)
+      STALL_ONE_CELL: return "one cell";
+      STALL_SINGLE: return "one conflicting beat";
+      STALL_BANK_ZERO: return "bank 0 in every beat";
+      default: return "one bank per beat";
+    endcase
+  endfunction
+
+  // next phase reference of the two clocks, at least lead cycles ahead
+  task automatic stall_anchor(input int lead);
+    anchor_cycle_value = ((cycle + lead) / clock_repeat + 1) * clock_repeat;
+    while (cycle < anchor_cycle_value)
+      @(negedge clk);
+    anchor_time = $realtime;
+  endtask
+
+  // the request must leave at the same time after every phase reference, or the sweeps mean nothing
+  task automatic stall_timed_request(input bit write, input logic [5:0] address, output logic [31:0] value);
+    wait_until(anchor_time + STALL_REQUEST_CYCLES * period_ns - 1.0);
+    register_transfer(write, address, $urandom, value);
+    if (stall_request_offset < 0.0)
+      stall_request_offset = transfer_request_time - anchor_time;
+    else if (transfer_request_time - anchor_time > stall_request_offset + 0.01
+             || transfer_request_time - anchor_time < stall_request_offset - 0.01)
+      fatal($sformatf("timed request made %0.3f ns after the phase reference, earlier ones at %0.3f ns",
+                      transfer_request_time - anchor_time, stall_request_offset));
+  endtask
+
+  // offers the sample_last beat of frame f for the edge of step cycle target, after a gap
+  task automatic stall_close(input int f, input int target);
+    if (cycle >= target - 1)
+      fatal($sformatf("frame %s still streaming %0d cycles before its planned sample_last beat", stall_frame_name(f),
+                      target - cycle));
+    while (cycle < target - 1)
+      @(negedge clk);
+    if (!sample_ready)
+      fatal($sformatf("sample_ready low at the edge planned for the sample_last beat of frame %s", stall_frame_name(f)));
+    sample_mode = 1;
+    offer_beat(f, frame_beats[f] - 1);
+    @(negedge clk);
+    stop_stream();
+    if (!last_beat_seen[f] || last_accept_cycle[f] != target)
+      fatal($sformatf("sample_last beat of frame %s not accepted at the planned edge", stall_frame_name(f)));
+  endtask
+
+  // all beats but the last from the current cycle, with beat 0 held until taken
+  task automatic stall_body(input int f, input int gap_pct, input int withdraw_pct);
+    stall_body_done = 1'b0;
+    sample_gap_pct = gap_pct;
+    sample_withdraw_pct = withdraw_pct;
+    stream_beats(f, 0, frame_beats[f] - 1, 1'b1);
+    stop_stream();
+    sample_gap_pct = 0;
+    sample_withdraw_pct = 0;
+    stall_body_done = 1'b1;
+  endtask
+
+  // STALL_COUNT after frame f closed, against the monitor and the cycle identity. A frame of one cell never holds
+  // a lane and bank 0 in every beat must stall. The other counts depend on when the skid buffer drops
+  // sample_ready, which the ports do not fix, so the monitor alone gives them.
+  task automatic stall_check_closed(input int f, input string context_text);
+    logic [31:0] value;
+    register_read(ADDRESS_STALL_COUNT, value);
+    check_register(ADDRESS_STALL_COUNT, value, -1, -1, context_text);
+    if (closed_span != closed_beats - 1 + int'(value) + closed_gaps)
+      fail($sformatf("%s: %0d edges from the first beat to the sample_last beat, but %0d beats, STALL_COUNT %0d and %0d gaps",
+                     context_text, closed_span, closed_beats, value, closed_gaps));
+    if (f == STALL_ONE_CELL && value != 0)
+      fail($sformatf("%s: STALL_COUNT %0d for a frame of one cell", context_text, value));
+    if (f == STALL_BANK_ZERO && stall_expected == 0)
+      fail($sformatf("%s: %0d beats with two cells of bank 0 each never stalled", context_text, closed_beats));
+    $display("%s: frame %s, %0d beats over %0d edges, %0d gaps, STALL_COUNT %0d", context_text, stall_frame_name(f),
+             closed_beats, closed_span, closed_gaps, value);
+  endtask
+
+  // rst_n alone, a read in the first cycle after it, and the commit that opens the ingest
+  task automatic stall_restart();
+    logic [31:0] value;
+    stop_stream();
+    reset_pulse(period_ns * 0.37, 1'b1, 1'b0, RESET_MIN_NS);
+    register_read(ADDRESS_STALL_COUNT, value);
+    check_register(ADDRESS_STALL_COUNT, value, -1, -1, "read in the first cycle after rst_n");
+    if (value != 0)
+      fail($sformatf("STALL_COUNT %0d in the first cycle after rst_n", value));
+    commit_edges();
+    clear_frame_progress();
+    while (!sample_ready)
+      @(negedge clk);
+  endtask
+
+  // one frame of bank 0 after a reset, sample_last at step cycle anchor + target, a read at the fixed time
+  task automatic stall_calibration_trial(input int target, output bit read_new);
+    logic [31:0] value;
+    stall_restart();
+    stall_anchor(20);
+    fork
+      begin
+        repeat (STALL_BODY_START)
+          @(negedge clk);
+        stall_body(STALL_BANK_ZERO, 0, 0);
+        stall_close(STALL_BANK_ZERO, anchor_cycle_value + target);
+      end
+      stall_timed_request(1'b0, ADDRESS_STALL_COUNT, value);
+    join
+    if (stall_expected == 0)
+      fatal("a frame with two cells of bank 0 in every beat did not stall");
+    if (value != 0 && value != stall_expected)
+      fail($sformatf("STALL_COUNT %0d around the sample_last beat, expected 0 or %0d", value, stall_expected));
+    read_new = value == stall_expected;
+  endtask
+
+  // one sweep frame, with the next frame's beat 0 offered from this frame's sample_last beat on if asked
+  task automatic stall_sweep_trial(input int f, input int target, input bit held, input bit gaps, input int next_f,
+                                   output bit stall_new, output bit frame_new);
+    logic [31:0] value;
+    logic [31:0] old_count;
+    int old_frames;
+    int beats;
+
+    // body, then a read while the frame runs
+    beats = frame_beats[f];
+    if (!held) begin
+      clear_progress_of(f);
+      stall_anchor(20);
+      if (f != STALL_ONE_CELL || gaps)
+        fork
+          begin
+            repeat (STALL_BODY_START)
+              @(negedge clk);
+            stall_body(f, gaps ? 30 : 0, 40);
+          end
+        join_none
+    end
+    old_count = stall_expected;
+    if (!(f == STALL_ONE_CELL && !gaps)) begin
+      while (!first_beat_seen[f])
+        @(negedge clk);
+      register_read(ADDRESS_STALL_COUNT, value);
+      check_register(ADDRESS_STALL_COUNT, value, -1, -1, "read while the next frame runs");
+      if (value != old_count)
+        fail($sformatf("STALL_COUNT %0d while frame %s runs, the frame before counted %0d", value, stall_frame_name(f),
+                       old_count));
+      while (!stall_body_done)
+        @(negedge clk);
+      if (held)
+        stall_anchor(20);
+    end
+
+    // sample_last beat against the timed read, a frame of one cell without gaps taken at one beat a cycle
+    fork
+      begin
+        if (f == STALL_ONE_CELL && !gaps) begin
+          while (cycle < anchor_cycle_value + target - beats)
+            @(negedge clk);
+          sample_gap_pct = 0;
+          sample_withdraw_pct = 0;
+          stream_beats(f, 0, beats, 1'b1);
+          stop_stream();
+          if (last_accept_cycle[f] - first_accept_cycle[f] != beats - 1 || last_accept_cycle[f] != anchor_cycle_value + target)
+            fail($sformatf("one-cell frame of %0d beats taken over %0d edges, ending %0d cycles from the planned edge", beats,
+                           last_accept_cycle[f] - first_accept_cycle[f] + 1, last_accept_cycle[f] - anchor_cycle_value - target));
+        end else begin
+          stall_close(f, anchor_cycle_value + target);
+        end
+        if (next_f >= 0) begin
+          clear_progress_of(next_f);
+          fork
+            stall_body(next_f, next_f == STALL_ONE_CELL ? 30 : 0, 40);
+          join_none
+        end
+      end
+      stall_timed_request(1'b0, ADDRESS_STALL_COUNT, value);
+    join
+    if (stall_expected == old_count)
+      fatal($sformatf("sweep frames in a row with the same count %0d", old_count));
+    if (value != old_count && value != stall_expected)
+      fail($sformatf("STALL_COUNT %0d around the sample_last beat, expected %0d or %0d", value, old_count, stall_expected));
+    stall_new = value == stall_expected;
+    stall_check_closed(f, $sformatf("sweep, sample_last at %0d", target));
+
+    // beat 519 held, then taken at the same offset from a phase reference, against a timed FRAME_COUNT read
+    forever begin
+      @(negedge clk);
+      #(period_ns * 3.0 / 8.0);
+      if (result_beat == FRAME_RESULTS - 1 && result_queue.size() > 0)
+        break;
+    end
+    result_ready_force = 0;
+    old_frames = frames_since_reset;
+    stall_anchor(20);
+    fork
+      begin
+        while (cycle < anchor_cycle_value + target - 1)
+          @(negedge clk);
+        result_ready = 1'b1;
+        result_ready_force = 1;
+      end
+      stall_timed_request(1'b0, ADDRESS_FRAME_COUNT, value);
+    join
+    while (!frame_done[f])
+      @(negedge clk);
+    if (last_result_cycle[f] != anchor_cycle_value + target)
+      fatal($sformatf("beat 519 taken %0d cycles from the planned edge", last_result_cycle[f] - anchor_cycle_value - target));
+    if (value != 32'(old_frames) && value != 32'(old_frames + 1))
+      fail($sformatf("FRAME_COUNT %0d around beat 519, expected %0d or %0d", value, old_frames, old_frames + 1));
+    frame_new = value == 32'(old_frames + 1);
+    if (next_f >= 0) begin
+      while (!first_beat_seen[next_f])
+        @(negedge clk);
+      if (first_accept_cycle[next_f] - last_result_cycle[f] != READY_AFTER_LAST_RESULT)
+        fail($sformatf("beat held through the end of frame taken %0d edges after the last result beat, expected %0d",
+                       first_accept_cycle[next_f] - last_result_cycle[f], READY_AFTER_LAST_RESULT));
+    end
+  endtask
+
+  // a one-cell frame of the meet case whose first beat is taken at step cycle anchor + target, against an
+  // EDGE_COMMIT at the time of the timed read
+  task automatic stall_commit_trial(input int target, output bit took_new);
+    logic [31:0] unused;
+    while (!sample_ready)
+      @(negedge clk);
+    commit_frame_edges(0);
+    write_edges(frame_edges[1]);
+    clear_frame_progress();
+    race_compare = 1'b1;
+    stall_anchor(20);
+    fork
+      begin
+        while (cycle < anchor_cycle_value + target - 1)
+          @(negedge clk);
+        stream_beats(0, 0, frame_beats[0], 1'b1);
+        stop_stream();
+        if (first_accept_cycle[0] != anchor_cycle_value + target)
+          fatal($sformatf("first beat taken %0d cycles from the planned edge", first_accept_cycle[0] - anchor_cycle_value - target));
+      end
+      stall_timed_request(1'b1, ADDRESS_EDGE_COMMIT, unused);
+    join
+    while (!frame_done[0])
+      @(negedge clk);
+    race_compare = 1'b0;
+    if (race_old == race_new)
+      fail($sformatf("frame with its first beat at %0d matched %s edge set", target, race_old ? "either" : "neither"));
+    took_new = race_new;
+    $display("EDGE_COMMIT at the time of the timed read, first beat at %0d: %s edges", target, took_new ? "new" : "old");
+  endtask
+
+  task automatic run_stall_count();
+    logic [31:0] value;
+    int request;
+    int acknowledge;
+    int changes;
+    int frame_changes;
+    bit read_new;
+    bit previous_new;
+    bit frame_new;
+    int order [STALL_SWEEP] = '{STALL_BANK_ZERO, STALL_ONE_CELL, STALL_ROTATING, STALL_SINGLE, STALL_BANK_ZERO,
+                                STALL_ONE_CELL, STALL_ROTATING, STALL_BANK_ZERO, STALL_ONE_CELL, STALL_ROTATING};
+    bit gaps [STALL_SWEEP] = '{0, 0, 1, 1, 1, 1, 0, 1, 0, 1};
+    int shifts [STALL_SWEEP] = '{-1, 2, -4, 0, 3, -2, 1, -5, 4, -3};
+    bit sweep_new [STALL_SWEEP];
+    bit sweep_frame_new [STALL_SWEEP];
+    int half;
+
+    power_up();
+    measure_clock_repeat();
+    load_case("stall_count");
+    result_ready_force = 1;
+
+    // the edge that carries out the timed read lies between its request and its acknowledge
+    stall_anchor(20);
+    stall_timed_request(1'b0, ADDRESS_STALL_COUNT, value);
+    request = transfer_request_cycle - anchor_cycle_value;
+    acknowledge = transfer_ack_cycle - anchor_cycle_value;
+    $display("timed read requested at cycle %0d and acknowledged by cycle %0d after the phase reference", request, acknowledge);
+
+    // calibration after rst_n (old count 0), one cycle at a time from before the request to after the acknowledge
+    changes = 0;
+    previous_new = 1'b1;
+    for (int target = request - 1; target <= acknowledge + 1; target++) begin
+      stall_calibration_trial(target, read_new);
+      if (read_new != previous_new) begin
+        changes++;
+        if (read_new)
+          fail($sformatf("STALL_COUNT read sees the count of a frame closed at %0d but not one closed earlier", target));
+        else
+          stall_tie = target;
+      end
+      previous_new = read_new;
+    end
+    if (changes != 1 || previous_new)
+      fail($sformatf("the calibration sweep changed from the new count to 0 %0d times, ending at %s", changes,
+                     previous_new ? "the new count" : "0"));
+    $display("the timed read returns the count before a sample_last beat taken at cycle %0d or later", stall_tie);
+    if (stall_tie < 0)
+      fatal("no sample_last edge of the calibration met the timed read");
+
+    // sweep of ten frames across the same edge, each frame's count different from the one before
+    stall_restart();
+    register_write(ADDRESS_RIDGE, frame_ridge[0]);
+    for (int k = 0; k < STALL_SWEEP; k++) begin
+      stall_sweep_trial(order[k], stall_tie + shifts[k], k > 0 && (gaps[k] || order[k] != STALL_ONE_CELL), gaps[k],
+                        k + 1 < STALL_SWEEP && (gaps[k + 1] || order[k + 1] != STALL_ONE_CELL) ? order[k + 1] : -1,
+                        sweep_new[k], sweep_frame_new[k]);
+      $display("sweep frame %0d: sample_last and beat 519 at %0d, STALL_COUNT read %s, FRAME_COUNT read %s", k,
+               stall_tie + shifts[k], sweep_new[k] ? "new" : "old", sweep_frame_new[k] ? "new" : "old");
+    end
+    // A request at a fixed time after a phase reference is carried out at the same edge in every frame, so the
+    // sweep must change where the calibration did. FRAME_COUNT changes at an edge of its own and is held only to
+    // one change.
+    changes = 0;
+    frame_changes = 0;
+    for (int shift = -5; shift <= 4; shift++)
+      foreach (shifts[k])
+        if (shifts[k] == shift) begin
+          if (sweep_new[k] != (shift < 0))
+            fail($sformatf("STALL_COUNT read returned the %s count with sample_last %0d cycles from the calibrated edge",
+                           sweep_new[k] ? "new" : "old", shift));
+          if (shift > -5 && sweep_new[k] != read_new)
+            changes++;
+          if (shift > -5 && sweep_frame_new[k] != frame_new)
+            frame_changes++;
+          read_new = sweep_new[k];
+          frame_new = sweep_frame_new[k];
+        end
+    if (changes != 1)
+      fail($sformatf("the STALL_COUNT sweep changed outcome %0d times", changes));
+    if (frame_changes > 1 || (frame_changes == 1 && frame_new))
+      fail($sformatf("the FRAME_COUNT reads around beat 519 changed outcome %0d times, the latest beat read %s", frame_changes,
+                     frame_new ? "new" : "old"));
+
+    // rst_n in mid-frame after stalls, with the next frame's beat 0 offered through the reset and the clear
+    while (!sample_ready)
+      @(negedge clk);
+    clear_frame_progress();
+    half = frame_beats[STALL_BANK_ZERO] / 2;
+    sample_gap_pct = 0;
+    sample_withdraw_pct = 0;
+    stream_beats(STALL_BANK_ZERO, 0, half, 1'b1);
+    offer_beat(STALL_BANK_ZERO, half);
+    if (stall_running == 0)
+      fatal($sformatf("no stall counted in %0d beats with two cells of bank 0 each", half));
+    $display("rst_n after %0d beats and %0d stall cycles, STALL_COUNT holding %0d", half, stall_running, stall_expected);
+    fork
+      reset_pulse(period_ns * 0.37, 1'b1, 1'b0, after_config_edge(RESET_MIN_NS) - period_ns * 0.37);
+    join_none
+    while (rst_n)
+      @(negedge clk);
+    while (core_reset_edges < RESET_EDGES)
+      @(negedge clk);
+    clear_frame_progress();
+    offer_beat(STALL_BANK_ZERO, 0);
+    while (!rst_n)
+      #(0.01);
+    register_read(ADDRESS_STALL_COUNT, value);
+    check_register(ADDRESS_STALL_COUNT, value, -1, -1, "read in the first cycle after rst_n in mid-frame");
+    if (value != 0)
+      fail($sformatf("STALL_COUNT %0d in the first cycle after rst_n in mid-frame", value));
+    fork
+      begin
+        do
+          @(negedge clk);
+        while (!sample_accepted);
+        stream_beats(STALL_BANK_ZERO, 1, frame_beats[STALL_BANK_ZERO] - 1, 1'b0);
+        stop_stream();
+      end
+      begin
+        commit_edges();
+        register_write(ADDRESS_RIDGE, frame_ridge[STALL_BANK_ZERO]);
+      end
+    join
+    repeat (40)
+      @(negedge clk);
+    stall_close(STALL_BANK_ZERO, cycle + 2);
+    stall_check_closed(STALL_BANK_ZERO, "first frame after rst_n in mid-frame");
+
+    // cfg_rst_n alone and a write leave the register as it was
+    reset_pulse(0.61, 1'b0, 1'b1, RESET_MIN_NS);
+    register_read(ADDRESS_STALL_COUNT, value);
+    check_register(ADDRESS_STALL_COUNT, value, -1, -1, "read in the first cycle after cfg_rst_n");
+    if (value != stall_expected || value == 0)
+      fail($sformatf("STALL_COUNT %0d in the first cycle after cfg_rst_n, it held %0d", value, stall_expected));
+    register_write(ADDRESS_STALL_COUNT, ~stall_expected);
+    read_and_check(ADDRESS_STALL_COUNT, -1, -1, "after a write to STALL_COUNT");
+    while (!frame_done[STALL_BANK_ZERO])
+      @(negedge clk);
+    result_ready_force = -1;
+    read_and_check(ADDRESS_FRAME_COUNT, -1, 1, "after the frame that followed rst_n");
+    check_all_registers(-1, 1, "at the end of the stall count run");
+
+    // The bench takes a write and a read requested at the same time after a phase reference to be carried out
+    // at the same edge, as the STATUS clear of the results run does. A commit carried out at the edge that takes
+    // a first beat leaves the frame on the old edges, one carried out an edge earlier gives it the new ones, so
+    // these two frames place the copy to STALL_COUNT at the edge that takes the sample_last beat.
+    load_case("meet");
+    result_ready_force = 1;
+    register_write(ADDRESS_RIDGE, frame_ridge[0]);
+    stall_commit_trial(stall_tie, read_new);
+    if (read_new)
+      fail($sformatf("EDGE_COMMIT at the time of the timed read took effect for a first beat at %0d, where STALL_COUNT still read the old count",
+                     stall_tie));
+    stall_commit_trial(stall_tie + 1, read_new);
+    if (!read_new)
+      fail($sformatf("EDGE_COMMIT at the time of the timed read missed a first beat at %0d, where STALL_COUNT already read the new count",
+                     stall_tie + 1));
+    result_ready_force = -1;
+  endtask
+
   // reference bus patterns
   task automatic reference_beat(input bit valid);
     @(negedge clk);
@@ -1843,6 +2371,7 @@ module pamlico_cmp_tb;
         run_results();
         run_meet();
       end
+      "stall_count": run_stall_count();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
