@@ -17,6 +17,7 @@ module pamlico_cmp_tb;
   // reset rules
   localparam real RESET_MIN_NS = 20.0;
   localparam int RESET_EDGES = 3;
+  localparam int LAST_TRANSFER_EDGE = 2;
   localparam int CLEAR_CYCLES = 64;
 
   // register map
@@ -254,11 +255,19 @@ module pamlico_cmp_tb;
   int cfg_reset_edges = 0;
   int reset_count = 0;
 
+  // beats taken at each clk edge after rst_n fell (bit n for the nth edge), from the monitor step before the edge
+  logic [31:0] reset_sample_edges = '0;
+  logic [31:0] reset_result_edges = '0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       if (core_reset_edges < 1000000)
         core_reset_edges = core_reset_edges + 1;
       release_edges = 0;
+      if (core_reset_edges < 32) begin
+        reset_sample_edges[core_reset_edges] = sample_accepted;
+        reset_result_edges[core_reset_edges] = result_accepted;
+      end
     end else begin
       core_reset_edges = 0;
       if (release_edges < 1000000)
@@ -454,6 +463,18 @@ module pamlico_cmp_tb;
     sample_accepted = sample_valid && sample_ready;
     result_accepted = result_valid && result_ready;
     stall_step();
+
+    // no beat completes once rst_n has reached the ports
+    if (!rst_n && core_reset_edges >= LAST_TRANSFER_EDGE) begin
+      if (sample_accepted)
+        fail($sformatf("sample beat accepted at clk edge %0d after rst_n fell, the last allowed is edge %0d",
+                       core_reset_edges + 1, LAST_TRANSFER_EDGE));
+      if (result_accepted)
+        fail($sformatf("result beat %0d accepted at clk edge %0d after rst_n fell, the last allowed is edge %0d",
+                       result_beat, core_reset_edges + 1, LAST_TRANSFER_EDGE));
+    end
+    if (core_armed && result_last && !result_valid)
+      fail("result_last high while result_valid is low");
 
     if (core_armed && rst_n) begin
       if (sample_ready && release_edges <= CLEAR_CYCLES)
@@ -1291,6 +1312,99 @@ module pamlico_cmp_tb;
         control_frames(0, case_frames, 1'b1);
       end
     join
+  endtask
+
+  // rst_n against a busy sample or result port
+  function automatic void report_reset_trial(input string port, input string state, input real fraction,
+                                             input logic [31:0] edges);
+    string taken;
+    taken = "";
+    for (int n = 1; n < 32; n++)
+      if (edges[n])
+        taken = {taken, $sformatf(" %0d", n)};
+    $display("rst_n fell %0.2f of a clk period after an edge, %s: %s beats taken at edges%s", fraction, state, port,
+             taken == "" ? " none" : taken);
+    if (!edges[1])
+      fail($sformatf("no %s beat taken at the first clk edge after rst_n fell at %0.2f of a period, so the port was not busy",
+                     port, fraction));
+  endfunction
+
+  task automatic reset_after_edge(input real fraction);
+    @(posedge clk);
+    reset_sample_edges = '0;
+    reset_result_edges = '0;
+    reset_pulse(fraction * period_ns, 1'b1, 1'b0, RESET_MIN_NS);
+  endtask
+
+  // beats from the first of frame 0 while the host configures the frame, so that a beat held through the last
+  // reset is taken once
+  task automatic start_frame_zero(input int beats);
+    clear_frame_progress();
+    fork
+      begin
+        while (!rst_n)
+          @(negedge clk);
+        commit_frame_edges(0);
+        register_write(ADDRESS_RIDGE, frame_ridge[0]);
+      end
+      stream_beats(0, 0, beats, 1'b1);
+    join
+  endtask
+
+  // sample_valid stays 1 from the frame's first beat through the fall, the abandoned frame and the clear, and
+  // beat 0 of the next frame is left offered
+  task automatic sample_reset_trial(input real fraction, input int beats);
+    int next;
+    start_frame_zero(beats);
+    next = beats;
+    offer_beat(0, next);
+    fork
+      reset_after_edge(fraction);
+    join_none
+    while (rst_n || core_reset_edges < RESET_EDGES) begin
+      @(negedge clk);
+      if (sample_accepted) begin
+        next++;
+        offer_beat(0, next);
+      end
+    end
+    clear_frame_progress();
+    offer_beat(0, 0);
+    report_reset_trial("sample", $sformatf("%0d beats into a frame", beats), fraction, reset_sample_edges);
+  endtask
+
+  // result_ready stays 1, and beat is the one offered in the cycle in which rst_n falls
+  task automatic result_reset_trial(input real fraction, input int beat);
+    start_frame_zero(frame_beats[0]);
+    stop_stream();
+    while (!(result_valid && result_beat == beat - 1))
+      @(negedge clk);
+    reset_after_edge(fraction);
+    report_reset_trial("result", $sformatf("result beat %0d offered", beat), fraction, reset_result_edges);
+  endtask
+
+  // Each fall lies at a fraction of a clk period after a rising edge and never on an edge: simulation has no
+  // metastability, so a fall on the edge would only test the simulator's order of events. A result trial costs a
+  // whole end of frame (about 25,000 cycles), so the result port gets three falls and the sample port six. The
+  // last result trial falls as beat 517 is offered, so that beat 519 and its result_last are due in the cycle
+  // before the third edge, where the port must show neither.
+  task automatic run_reset_ports();
+    real sample_fractions [6] = '{0.06, 0.23, 0.41, 0.58, 0.76, 0.93};
+    real result_fractions [3] = '{0.14, 0.47, 0.81};
+    int result_offers [3] = '{150, 330, FRAME_RESULTS - 3};
+    power_up();
+    load_case("meet");
+    sample_gap_pct = 0;
+    sample_withdraw_pct = 0;
+    result_ready_force = 1;
+
+    foreach (sample_fractions[k])
+      sample_reset_trial(sample_fractions[k], 12 + 7 * k);
+    foreach (result_fractions[k])
+      result_reset_trial(result_fractions[k], result_offers[k]);
+
+    result_ready_force = -1;
+    check_all_registers(0, 0, "after rst_n against the busy ports");
   endtask
 
   // a register write with a reset pulse in one of its cycles
@@ -2363,7 +2477,10 @@ module pamlico_cmp_tb;
       "one_cell": run_one_cell();
       "grey": run_grey();
       "edges": run_edges();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_ports();
+      end
       "reset_cfg": run_reset_cfg();
       "reset_min": run_reset_min();
       "ref_bus": run_ref_bus();
