@@ -219,8 +219,8 @@ Sample port
 -----------
 
 A beat is accepted at a rising edge of ``clk`` at which ``sample_valid`` and
-``sample_ready`` are both 1. ``sample_ready`` comes from a register and does
-not depend on ``sample_valid``. The block places no rule on a beat that has
+``sample_ready`` are both 1. ``sample_ready`` comes from a register, gated
+only by the synchronized core reset, and does not depend on any input. The block places no rule on a beat that has
 not been accepted, so the source can change or withdraw it. A frame is the
 run of accepted beats up to and including the one with ``sample_last`` set.
 A beat always holds two samples, so a frame holds an even number of samples,
@@ -591,8 +591,10 @@ handshake. ``cfg_rst_n`` resets only the register port's handshake, both
 halves of it. Each is synchronized into both domains and applied
 synchronously. A reset takes effect in a domain within three rising edges of
 that domain's clock after its pin falls, and ends within four after the pin
-rises. ``sample_ready`` and ``result_valid`` are 0 after the third ``clk``
-edge, and a transfer can still complete at that edge or an earlier one.
+rises. ``sample_ready``, ``result_valid`` and ``result_last`` are 0 after
+the second ``clk`` edge, so a transfer can complete at that edge or an earlier
+one, never at the third (each edge comes one later if the reset
+synchronizer's first stage misses the first edge).
 
 Each reset must be held low for at least 20 ns, with both clocks running at
 their ``func`` periods. The two resets can be asserted and released in any

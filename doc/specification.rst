@@ -388,10 +388,15 @@ are the exception, because nothing behind them is reset and the bus carries a
 neighbour's traffic through ``rst_n``.
 
 A reset reaches the ports within three rising edges of each clock after its
-pin falls. ``sample_ready`` and ``result_valid`` are 0 after the third
-``clk`` edge, and a transfer can still complete at that edge or an earlier
-one. ``reg_ack`` is 0 after the second ``cfg_clk`` edge, so a register
-transfer can complete at that edge or an earlier one, never at the third.
+pin falls. ``sample_ready``, ``result_valid`` and ``result_last`` are 0
+after the second ``clk`` edge, so a transfer can complete at that edge or an
+earlier one, never at the third. ``reg_ack`` is 0 after the second
+``cfg_clk`` edge, so a register transfer can complete at that edge or an
+earlier one, never at the third. Each count is one edge later if the reset
+synchronizer's first stage misses the first edge. The three ``clk`` outputs
+are their units' registers gated with the synchronized core reset at the
+top level, as ``reg_ack`` is gated in the configuration domain, because a
+register with a synchronous reset follows that reset one edge late.
 
 =========================  ====================================================
 reset                      effect
