@@ -258,7 +258,8 @@ check that covers it.
        ps); repaired with a 25 ps margin they pass sign-off's slack check,
        setup +3.8 ps at SS on try G (run 16), +5.4 ps in the whole
        sign-off run of try I (run 17) and +3.7 ps in the passing sign-off
-       run of try J (run 18)
+       run of try J (run 18); in revision 2's own layout (run 19) they are
+       timed by sign-off with every other path
    * - T11
      - The plan did not name the ECO's own sign-off configuration, its
        ``[frozen]`` table or its targets.
@@ -268,7 +269,9 @@ check that covers it.
        (Pamlico-CMP integration notes, Revision 2).
      - frozen, passing on the routed databases of runs 16, 17 and 18
        (tries F, G, I and J); the whole sign-off run of try J passes (run
-       18), and the run from an empty build folder is open (signoff/pending)
+       18). That build is superseded: revision 2 is now laid out by the
+       flow and signed off with the block's own configuration (run 19), and
+       the ECO's configuration stays in eco/
    * - T12
      - "Without bank conflicts" did not cover a lane held for a bank's write
        slot.

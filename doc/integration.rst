@@ -761,48 +761,21 @@ measured share.
 Revision 2
 ----------
 
-Revision 2 adds the ``STALL_COUNT`` register at 0x09 and reads ``ID``
-version 2 (0x434D5002), as the interface manual gives them. Its ports, pins,
+Revision 2 adds the ``STALL_COUNT`` register at 0x09, reads ``ID`` version 2
+(0x434D5002), and gates ``sample_ready``, ``result_valid`` and
+``result_last`` with the synchronized core reset, as the interface manual
+gives them (Pamlico-CMP interface, Register port and Resets). Its ports, pins,
 outline, supply grid, clocks and port budgets are those of release 1.1, so
-its LEF abstract takes the same place in the chip, and only its timing
-views, netlist, SPEF and GDS change. It signs off on the database that the
-ECO's scripts build (Runs, 18 revision 2 with the old nets beside the routes
-kept as regular nets: SIGNOFF PASS with its own configuration), and its
-views, written from that database, pass their check. It is not yet a
-release: release 1.2 is to be declared from one ``make signoff`` from an
-empty build folder, which has not been run, so a chip should take
-revision 2's views as signed off on run 18's database only.
+its LEF abstract takes the same place in the chip. Its netlist, SPEF, GDS,
+timing views and scan chain map are its own, since it is laid out by the
+flow from its RTL (Runs, 19 revision 2 laid out by the flow, with the ports
+masked by the reset). A test program for revision 2 takes the chain map
+written beside its database. The chip should take revision 2's views only
+once they are written from that run's database and pass their check, which
+has not been done yet (Estimates and open items).
 
-It is built as a functional ECO on release 1.1's routed database. The
-stall counter comes from synthesis of the patched RTL with the flow's
-settings, cell for cell (376 cells, 64 of them flip-flops), and the read of
-0x09 and the new ``ID`` are 42 gates in front of the register file's read
-data flip-flops, built in the ECO script. Every cell of release 1.1 keeps
-its place, size and name. The new cells stand in free sites between the
-ingest and the register file (runs/images/18_rev2_routed.png). Only the
-nets whose pins changed are routed again, with 217 old nets beside the
-patch (run 18, try J); every other net keeps release 1.1's wire. The new
-flip-flops' scan enables hang on the nearest old scan-enable nets through
-one buffer for each net (runs 16 and 17).
-
-The 64 new flip-flops are scan flip-flops on ``clk`` (the ingest's gated
-clock), in chains 3, 4, 5 and 6:
-
-=========  ==========================  ===============  ===================
-chain      flip-flops, release 1.1     new flip-flops   flip-flops after
-=========  ==========================  ===============  ===================
-3          1,320                       19               1,339
-4          1,322                       33               1,355
-5          1,321                       4                1,325
-6          1,320                       8                1,328
-=========  ==========================  ===============  ===================
-
-Release 1.1's lengths are those of run 14's chain map. Chains 3, 4 and 5
-now have odd lengths and return ``scan_in`` inverted, and chain 6 returns
-it unchanged. The other chains keep their lengths, so a test program for revision 2 takes
-the chain map written beside its database, and a full load of the longest
-chain takes 1,355 shifts. The chains of ``clk`` stay within 2.7% of each
-other.
+An earlier build of revision 2, a functional ECO on release 1.1's routed
+database without the port gating (Runs, 15 to 18), is superseded.
 
 Estimates and open items
 ------------------------
@@ -819,4 +792,5 @@ The port budgets, the pin placement, the scan chains and the insertion delay
 at the flip-flops don't rest on it.
 
 Release 1.1 is signed off (Runs, 14). The measured figures in these notes
-are still run 07's unless a section names a later run.
+are still run 07's unless a section names a later run. Revision 2's layout
+(Runs, 19) has not been measured for these notes.

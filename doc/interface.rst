@@ -219,9 +219,10 @@ Sample port
 -----------
 
 A beat is accepted at a rising edge of ``clk`` at which ``sample_valid`` and
-``sample_ready`` are both 1. ``sample_ready`` comes from a register, gated
-only by the synchronized core reset, and does not depend on any input. The block places no rule on a beat that has
-not been accepted, so the source can change or withdraw it. A frame is the
+``sample_ready`` are both 1. ``sample_ready`` comes from a register gated
+only by the synchronized core reset, and does not depend on
+``sample_valid``. The block places no rule on a beat that has not been
+accepted, so the source can change or withdraw it. A frame is the
 run of accepted beats up to and including the one with ``sample_last`` set.
 A beat always holds two samples, so a frame holds an even number of samples,
 at least two.

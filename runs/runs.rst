@@ -108,6 +108,14 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       nets (try
                       J); SIGNOFF
                       PASS
+19     a271f2f    4   GDS, ECO by    met       0.0       met        0         0        132,189  28,863
+                      threshold
+                      swaps, one
+                      make signoff
+                      from an
+                      empty build
+                      folder
+                      (no verdict)
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
@@ -125,7 +133,9 @@ make signoff from an empty build folder <14_signoff.rst>`_, `15 revision 2 as a
 functional ECO on release 1.1 <15_rev2.rst>`_, `16 revision 2's route with the
 old nets held <16_rev2_route.rst>`_, `17 revision 2 with the router's check on
 the spliced layout <17_rev2_check.rst>`_, `18 revision 2 with the old nets
-beside the routes kept as regular nets <18_rev2_neighbours.rst>`_. Run 09's slack is the
+beside the routes kept as regular nets <18_rev2_neighbours.rst>`_, `19
+revision 2 laid out by the flow, with the ports masked by the reset
+<19_rev2_layout.rst>`_. Run 09's slack is the
 ECO stage's reading of the routed design on extracted wires with the flow's
 constraints, since its sign-off run did not come from make signoff. Runs 10
 and 11 give the flow's own view at global route, since neither reached its
@@ -135,4 +145,5 @@ release 1.1's synthesized area, to which the patch adds 422 cells. Run 16's
 figures are sign-off's on try F's routed database, its area release 1.1's
 synthesized area, to which the patch adds 436 cells; run 17's are sign-off's
 on try I's, to which the patch adds 446; run 18's are sign-off's on try J's
-database, with the same 446 cells added.
+database, with the same 446 cells added. Run 19 lays revision 2 out from its
+own RTL, so its cells and area are its own synthesis.

@@ -1,0 +1,173 @@
+19 revision 2 laid out by the flow, with the ports masked by the reset
+======================================================================
+
+Run 19 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean
+checkout of a271f2f with an empty build folder, on the 47 GiB machine with
+no swap file (15 threads), started at 09:22 as the session's first long job
+and left to its verdict as one command.
+
+What changed
+------------
+
+The sample and result ports could complete a transfer at the third ``clk``
+edge after ``rst_n`` fell, at which the core's synchronized reset was
+already 1: ``sample_ready`` (ingest) and ``result_valid`` and
+``result_last`` (output unit) were registers with a synchronous reset,
+driven straight to the pins, so each followed the reset one edge late.
+a271f2f gates the three with ``!rst`` at the top level (``result_last``
+also with ``result_valid``), as ``reg_ack`` is gated in the configuration
+domain. The bench's ``reset_core`` run now drops ``rst_n`` at six points of
+a ``clk`` period against a busy sample port and at three against a busy
+result port (9622456). On a scratch copy with the three outputs ungated it
+failed at all nine; on a271f2f it passes.
+
+The change needed a layout. Revision 2 had been a functional ECO on release
+1.1's routed database (runs 15 to 18), and no database of either was left on
+this machine. a271f2f therefore applies eco/rtl.patch, bench.patch and
+model.patch to the tree, so that the flow lays out revision 2 with the gates
+from its RTL, and ``make signoff`` runs the flow, the ECO stage and one
+sign-off configuration, signoff/pamlico_cmp.toml. The ECO's scripts stay in
+eco/ and run at 82b882c. The flow, its settings and the constraints are
+those of run 14.
+
+The flow
+--------
+
+Synthesis gave 132,189 cells and 28,863 um² with the banks (release 1.1:
+131,795 and 28,787). With ideal clocks after placement, the three gated
+outputs kept 56.4 ps (``sample_ready``), 89.7 ps (``result_valid``) and
+96.4 ps (``result_last``) of setup slack to their port budgets, each path
+starting at the core reset synchronizer's second stage. The worst path there
+was internal (``ingest/read_pointer[0]`` to ``crossbar/update[518]``,
+-71.6 ps), as the flow's later repair expects.
+
+Global route had no overflow (1,224,810 um of wire in the guides). Repair
+added 1,083 hold buffers and the functional hold pass 5,724 more, against
+1,019 and 3,123 in run 14, and left the flow's view at hold +0.2 ps and setup
++5.2 ps::
+
+    [INFO FLW-0982] functional hold pass: worst hold 21.3 ps and worst setup 5.2 ps after, 13996 hold buffers (5724 added)
+    [INFO FLW-0983] flow's view again (scan_en free): worst hold 0.2 ps, worst setup 5.2 ps
+    [INFO FLW-0985] 0 signal nets above the fanout limit at global route
+
+Sums of each stage's step logs (``Elapsed time`` and peak memory of the
+largest step):
+
+=========================  ========  ===========
+stage                      elapsed   peak memory
+=========================  ========  ===========
+synthesis                  5:47      1.2 GB
+floorplan                  3:49      1.5 GB
+placement                  21:29     2.7 GB
+clock tree                 13:04     3.5 GB
+global route and repair    1:51:10   5.2 GB
+detailed route             1:49:44   44.7 GB
+fill, final report         10:17     5.9 GB
+=========================  ========  ===========
+
+Every stage took longer than in run 14 (4:41 to the GDS against 3:18).
+``.ci/run`` ran beside placement and global route at the lowest priority;
+detailed routing ran alone.
+
+Detailed routing at six threads with jemalloc needed seven iterations, as
+in run 14::
+
+    [INFO DRT-0199]   Number of violations = 36682.
+    [INFO DRT-0199]   Number of violations = 4298.
+    [INFO DRT-0199]   Number of violations = 2741.
+    [INFO DRT-0199]   Number of violations = 52.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:34:56, elapsed time = 01:40:45, memory = 3858.79 (MB), peak = 43633.74 (MB)
+
+The stage's high-water mark was 44,680,952 KiB (42.6 GiB), against the
+40 GiB target (signoff/pending, ``route_memory``). The GDS was written at
+14:03, 4 h 41 min after the start.
+
+The ECO
+-------
+
+::
+
+    [INFO FLW-0951] ECO before: worst setup 12.9 ps, worst hold -6.3 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0970] threshold swaps, hold round 0: 5 endpoints below 2.0 ps, 7 swaps
+    [INFO FLW-0951] ECO after threshold swaps: worst setup 12.9 ps, worst hold 2.4 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0952] ECO: no routing needed, session 2 applies the swaps to the routed database as it was
+
+The ECO took 4 minutes and its final report and GDS 16 more (14:03 to
+14:23).
+
+Sign-off
+--------
+
+The sign-off command on the ECO database (``FLOW_VARIANT=base_eco``,
+``--record``) started at 14:23. When the working stretch ended, at about
+15:10, it had not given its verdict: every group that had ended had
+passed, and clocks, routing and the groups after them were still running::
+
+    PASS  bench        16 of 16 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  lvs          7 of 7 items passed, 554 s
+    PASS  crossings    7 of 7 items passed, 634 s
+    PASS  coverage     3 of 3 items passed, 866 s
+    PASS  gatesim      24 of 24 items passed, 1408 s
+    PASS  electrical   13 of 13 items passed, 1571 s
+    PASS  slack        36 of 36 items passed, 1582 s
+    PASS  ir           2 of 2 items passed, 1870 s
+    PASS  drc          3 of 3 items passed, 2156 s
+    PASS  mutants      2 of 2 items passed, 2233 s
+
+Size, design, placement, structure, grid, macros, power, parasitics and
+corners passed as well. The lock check had nothing to compare in this
+checkout. The bench, coverage and mutants here are a271f2f's, without the
+ports' reset sweep; with it (9622456), ``signoff run --only
+lock,design,bench,coverage,mutants`` passed with 99.0% of lines and 98.9%
+of branches and 28 of 30 and 18 of 20 mutants caught. runs/signoff.csv was
+not written, since the run did not reach its end.
+
+The project's own checks ran on the same ECO database beside the sign-off
+command, each invoked by hand with the commands that ``make signoff`` uses
+(from a checkout whose RTL, scripts and simulation benches for these checks
+equal a271f2f's), since the make's own
+sequence runs them only after sign-off:
+
+* scan shift: all 16 chains pass (19,957 flip-flops, chains of 1,324 to
+  1,326 on ``clk`` and 80 on ``cfg_clk``, 335 s);
+* four-state simulation: passes;
+* UHD frame: 4,172,302 cycles measured and projected (limit 4,300,000);
+* ``make routed-check``: passes, utilization 45.33%, SLVT 14.2% (21,100 of
+  148,746 cells), 8 macros, 868 pins, no signal net above M7;
+* ``make clock-report``: ``clk`` insertion at the registers 393.8 to
+  480.3 ps (mean 420.3, spread 86.5 ps) at SS and 214.1 to 277.9 ps (mean
+  232.7, spread 63.8 ps) at FF; 13,996 hold buffers, 1,247 of them feeding
+  only scan inputs.
+
+Hand-off views
+--------------
+
+The views were not written from this database: ``make -j 2 views`` takes
+about an hour and ``make check-views`` half an hour more, and the database
+was ready at 14:23, too late in the working stretch.
+
+Layout
+------
+
+.. image:: images/19_routed.png
+   :width: 600
+
+What was not checked
+--------------------
+
+* No sign-off verdict: the clocks and routing groups and the groups after
+  them had not ended (above).
+* The hand-off views and ``signoff run --release`` were not run.
+* The port budgets of the three gated outputs were read at placement with
+  ideal clocks (above); sign-off's slack group, which passed, times them
+  with the rest, and its figures for them were not read.
+* The route stage's memory target (40 GiB) is not met (42.6 GiB).
+* The exit status of ``make`` was not captured (it ran under nohup), and the
+  make was ended with the working stretch.
+* The other items of run 14's record stand: the DRC deck's 149 of 744
+  windows, LVS without devices, equivalence at ``scan_en`` 0, the banks'
+  typical-only view.
