@@ -104,7 +104,7 @@ Sign-off
 The sign-off command on the ECO database (``FLOW_VARIANT=base_eco``,
 ``--record``) started at 14:23. When the working stretch ended, at about
 15:10, it had not given its verdict: every group that had ended had
-passed, and clocks, routing and the groups after them were still running::
+passed, and routing and the record were still running::
 
     PASS  bench        16 of 16 items passed, 212 s
     PASS  equiv        6 of 6 items passed, 220 s
@@ -117,6 +117,8 @@ passed, and clocks, routing and the groups after them were still running::
     PASS  ir           2 of 2 items passed, 1870 s
     PASS  drc          3 of 3 items passed, 2156 s
     PASS  mutants      2 of 2 items passed, 2233 s
+    PASS  clocks       16 of 16 items passed, 2577 s
+    PASS  rtl          7 of 7 items passed, 2822 s
 
 Size, design, placement, structure, grid, macros, power, parasitics and
 corners passed as well. The lock check had nothing to compare in this
@@ -159,8 +161,8 @@ Layout
 What was not checked
 --------------------
 
-* No sign-off verdict: the clocks and routing groups and the groups after
-  them had not ended (above).
+* No sign-off verdict: the routing group and the record had not ended
+  (above).
 * The hand-off views and ``signoff run --release`` were not run.
 * The port budgets of the three gated outputs were read at placement with
   ideal clocks (above); sign-off's slack group, which passed, times them
