@@ -603,7 +603,9 @@ Revision 2
 ----------
 
 Revision 2 adds the stall count of the interface manual (Pamlico-CMP
-interface, Register port) and reads ``ID`` version 2. Nothing else changes.
+interface, Register port) and reads ``ID`` version 2. It also gates
+``sample_ready``, ``result_valid`` and ``result_last`` with the synchronized
+core reset (Resets).
 
 The count is kept by a new module, ``stall_counter``, inside the ingest and
 on the ingest's clock, which runs through every frame's ingest. It takes the
@@ -624,11 +626,8 @@ at most once a cycle and saturates, so no frame can wrap it. A read of
 ``STALL_COUNT`` follows the rule of every register: it returns the value
 held before its own edge.
 
-Revision 2 is built as a functional ECO on release 1.1's routed database
-(Pamlico-CMP integration notes, Revision 2). Its RTL, model and testbench
-changes are patches to revision 1's files, and revision 1 still builds as it
-was. The 64 new flip-flops are scan flip-flops on ``clk``, stitched into the
-nearest chains with every chain of ``clk`` within 5% of the others.
+Revision 2 is laid out by the flow from its own RTL (Pamlico-CMP
+integration notes, Revision 2); revision 1 is release 1.1.
 
 Module boundaries
 -----------------
