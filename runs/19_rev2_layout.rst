@@ -145,12 +145,79 @@ sequence runs them only after sign-off:
   232.7, spread 63.8 ps) at FF; 13,996 hold buffers, 1,247 of them feeding
   only scan inputs.
 
+Sign-off, second run
+--------------------
+
+The sign-off command ran again on the same ECO database, from a clean
+checkout of d7e7dc5 (which differs from a271f2f in the bench's reset sweep,
+documents, run records and signoff/pending) whose build folder is run 19's:
+``make signoff-run FLOW_VARIANT=base_eco NUM_CORES=7 SIGNOFF_ARGS=--record``,
+15:52 to 16:42 of the next working stretch, beside ``make -j 2 views``. It
+gave SIGNOFF PASS, with the bench, coverage and mutants of the reset sweep::
+
+    PASS  bench        16 of 16 items passed, 344 s
+    PASS  lvs          7 of 7 items passed, 489 s
+    PASS  electrical   13 of 13 items passed, 1006 s
+    PASS  slack        36 of 36 items passed, 1011 s
+    PASS  power        4 of 4 items passed, 1066 s
+    PASS  ir           2 of 2 items passed, 1447 s
+    PASS  gatesim      24 of 24 items passed, 1594 s
+    PASS  clocks       16 of 16 items passed, 1958 s
+    PASS  drc          3 of 3 items passed, 2278 s
+    PASS  mutants      2 of 2 items passed, 2456 s
+    PASS  routing      5 of 5 items passed, 2723 s
+    PASS  rtl          7 of 7 items passed, 2952 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pamlico_cmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Size, placement, structure, design, grid, equiv, coverage, crossings,
+macros, parasitics, corners, exceptions, constrained, sdc and goals passed
+as well. The lock check had nothing to compare in that checkout, and the
+record check wrote runs/signoff.csv instead of comparing it. Figures from
+its report:
+
+* setup: +12.9 ps at SS (``control/unit_response_valid[6]`` to
+  ``regression/feature_b[6]``), +175.6 ps at TT, +224.2 ps at FF;
+* hold: +6.9 ps at SS, +5.4 ps at TT, +1.3 ps at FF (``sample_last`` to
+  ``ingest/input_last``);
+* clock slew 39.3 ps at TT (limit 60); port skew on ``clk`` 21.2 ps at SS
+  (limit 44.4), on ``cfg_clk`` 0.9 ps; ``clk`` arrival 393.1 ps at SS in the
+  command's figure;
+* max slew 284.8 ps at SS (limit 320), no pin over; no capacitance over;
+* power 75.1 mW at TT on the workload (estimate); static IR drop 1.59% on
+  VDD and 2.02% on VSS (limit 3%, estimate);
+* routing: 984,760 um of wire, 1,465,502 vias, 0 violations, 0 opens, no
+  net above M7; DRC 0 judged on 149 of 744 windows;
+* coverage 99.0% of lines and 98.9% of branches; mutants 28 of 30 and
+  18 of 20 caught (survivors 12, 18, 91 and 92);
+* 119,075 cells in the sign-off command's count, cell area 19,717 um².
+
 Hand-off views
 --------------
 
-The views were not written from this database: ``make -j 2 views`` takes
-about an hour and ``make check-views`` half an hour more, and the database
-was ready at 14:23, too late in the working stretch.
+``make -j 2 views FLOW_VARIANT=base_eco`` in the same checkout and build
+folder wrote the views from the ECO database, one OpenROAD session for each
+corner, side by side with the sign-off command (15:53 to 16:38). Each
+corner took the generator's 16 refinement passes (5,288 loads added at 405
+outputs at SS, 3,868 at 361 outputs at FF); the largest move of a delay
+table point was 8.5 ps in the max libraries and 6.7 ps in the min ones.
+``make check-views FLOW_VARIANT=base_eco`` then passed, 65 items and none
+failed (16:42 to 17:09)::
+
+    PASS ss:setup: 920 arcs, flat -327.2 to 218.5 ps, model minus flat +0.005 to +0.015 ps (late: allowed +2.0 to 0), worst at sample_data[85] clk fall (model -200.91, flat -200.92), 0 optimistic, 0 beyond 2.0 ps
+    PASS ss:hold: 912 arcs, flat -63.0 to 341.0 ps, model minus flat +0.005 to +0.015 ps (late: allowed +2.0 to 0), worst at ref_in_data[56] clk fall (model 228.34, flat 228.33), 0 optimistic, 0 beyond 2.0 ps
+    PASS ss:clock_to_output_at_71.7fF: 810 arcs, flat 305.9 to 783.7 ps, model minus flat +0.305 to +1.516 ps (late: allowed +2.0 to 0), worst at result_data[46] clk fall (model 676.97, flat 675.45), 0 optimistic, 0 beyond 2.0 ps
+    PASS ff:hold: 912 arcs, flat -26.2 to 221.0 ps, model minus flat +0.005 to +0.015 ps (late: allowed +2.0 to 0), worst at ref_in_data[124] clk rise (model 174.81, flat 174.80), 0 optimistic, 0 beyond 2.0 ps
+    PASS ff:clock_to_output_early: 810 arcs, flat 95.9 to 407.6 ps, model minus flat -0.667 to -0.309 ps (early: allowed -2.0 to 0), worst at ref_out_data[31] clk fall (model 323.76, flat 324.43), 0 optimistic, 0 beyond 2.0 ps
+    PASS ff:clock_to_output_at_71.7fF: 810 arcs, flat 168.6 to 493.7 ps, model minus flat +0.294 to +1.512 ps (late: allowed +2.0 to 0), worst at result_data[46] clk fall (model 412.00, flat 410.49), 0 optimistic, 0 beyond 2.0 ps
+    check_views: PASS
+
+Every arc at both corners, at the six loads from 10 to 71.7 fF, was within
+1.52 ps of flat timing and none was optimistic; the LEF, netlist, GDS and
+SDC copies, the pins (866 signal, 2 supply) and the min-max pairing passed.
+``make check-views-swapped`` was not run on these views: the check's script
+is unchanged since it was seen failing on the swapped copy of b5a90ef's
+views (runs/13_signoff.rst).
 
 Layout
 ------
@@ -161,15 +228,17 @@ Layout
 What was not checked
 --------------------
 
-* No sign-off verdict: the routing group and the record had not ended
-  (above).
-* The hand-off views and ``signoff run --release`` were not run.
+* The first sign-off run gave no verdict (the routing group and the record
+  had not ended); the second gave SIGNOFF PASS on the same database.
+* ``signoff run --release`` is recorded in the README (Release 1.2) once
+  it has run.
 * The port budgets of the three gated outputs were read at placement with
   ideal clocks (above); sign-off's slack group, which passed, times them
   with the rest, and its figures for them were not read.
 * The route stage's memory target (40 GiB) is not met (42.6 GiB).
-* The exit status of ``make`` was not captured (it ran under nohup), and the
-  make was ended with the working stretch.
+* The exit status of the first ``make`` was not captured (it ran under
+  nohup), and that make was ended with the working stretch, before the
+  project's own checks of its own sequence; they ran by hand (above).
 * The other items of run 14's record stand: the DRC deck's 149 of 744
   windows, LVS without devices, equivalence at ``scan_en`` 0, the banks'
   typical-only view.

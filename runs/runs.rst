@@ -108,14 +108,16 @@ run    RTL        P   stage reached  WNS (ps)  TNS (ps)  hold WS    overflow  DR
                       nets (try
                       J); SIGNOFF
                       PASS
-19     a271f2f    4   GDS, ECO by    met       0.0       met        0         0        132,189  28,863
+19     a271f2f    4   GDS, ECO by    +12.9     0.0       +1.3       0         0        132,189  28,863
                       threshold
                       swaps, one
                       make signoff
                       from an
                       empty build
-                      folder
-                      (no verdict)
+                      folder;
+                      SIGNOFF PASS
+                      in a second
+                      sign-off run
 =====  =========  ==  =============  ========  ========  =========  ========  =======  =======  ==========
 
 Records: `01 trial netlist at P = 7 <01_trial_p7.rst>`_, `02 P = 4
