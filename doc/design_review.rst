@@ -270,7 +270,8 @@ check that covers it.
      - frozen, passing on the routed databases of runs 16, 17 and 18
        (tries F, G, I and J); the whole sign-off run of try J passes (run
        18). That build is superseded: revision 2 is now laid out by the
-       flow and signed off with the block's own configuration (run 19), and
+       flow (run 19) and signed off with the block's own configuration
+       (SIGNOFF PASS in the second sign-off run on run 19's database), and
        the ECO's configuration stays in eco/
    * - T12
      - "Without bank conflicts" did not cover a lane held for a bank's write

@@ -5,12 +5,17 @@ Pamlico-CMP integration notes
 inside. The chip holds four instances, one for each encode engine. Each
 instance abuts its colour converter on the west and has its result receiver
 and register host on the east, and a neighbour's reference bus enters it on
-the north and leaves on the south. The block is signed off: one make
+the north and leaves on the south. Release 1.1 is signed off: one make
 signoff from an empty build folder on commit 40e9134 gave SIGNOFF PASS
 (Runs, 14 one make signoff from an empty build folder), on an ECO database
 whose netlist and extracted wires equal those of run 13 (Runs, 13 whole run
 with the clock tree's trunk registers moved, and sign-off), where the
-hand-off views were written.
+hand-off views were written. Revision 2, which the tree now holds, is
+signed off on the ECO database of one make signoff from an empty build
+folder on a271f2f: the sign-off command, run a second time on that
+database, gave SIGNOFF PASS, and the views written from it pass their check
+(Runs, 19 revision 2 laid out by the flow, with the ports masked by the
+reset).
 
 The measured figures below come from the routed database of run 07 (Runs,
 07 routed design and the first whole sign-off run). That database was built
@@ -770,9 +775,8 @@ its LEF abstract takes the same place in the chip. Its netlist, SPEF, GDS,
 timing views and scan chain map are its own, since it is laid out by the
 flow from its RTL (Runs, 19 revision 2 laid out by the flow, with the ports
 masked by the reset). A test program for revision 2 takes the chain map
-written beside its database. The chip should take revision 2's views only
-once they are written from that run's database and pass their check, which
-has not been done yet (Estimates and open items).
+written beside its database. Its views, written from that run's database,
+pass their check (Runs, 19).
 
 An earlier build of revision 2, a functional ECO on release 1.1's routed
 database without the port gating (Runs, 15 to 18), is superseded.
@@ -791,6 +795,7 @@ derates by 10% at every corner. These figures rest on it and are estimates:
 The port budgets, the pin placement, the scan chains and the insertion delay
 at the flip-flops don't rest on it.
 
-Release 1.1 is signed off (Runs, 14). The measured figures in these notes
-are still run 07's unless a section names a later run. Revision 2's layout
-(Runs, 19) has not been measured for these notes.
+Release 1.1 is signed off (Runs, 14), and so is revision 2's layout (Runs,
+19). The measured figures in these notes are still run 07's unless a
+section names a later run. Revision 2's layout has not been measured for
+these notes.
