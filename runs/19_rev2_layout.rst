@@ -215,9 +215,11 @@ failed (16:42 to 17:09)::
 Every arc at both corners, at the six loads from 10 to 71.7 fF, was within
 1.52 ps of flat timing and none was optimistic; the LEF, netlist, GDS and
 SDC copies, the pins (866 signal, 2 supply) and the min-max pairing passed.
-``make check-views-swapped`` was not run on these views: the check's script
-is unchanged since it was seen failing on the swapped copy of b5a90ef's
-views (runs/13_signoff.rst).
+``make check-views-swapped FLOW_VARIANT=base_eco`` then ran the check on a
+copy of these views whose FF min library holds the late figures, and
+passed because the check failed there (17:14 to 17:36)::
+
+    FAIL ff:clock_to_output_early: 810 arcs, flat 95.9 to 407.6 ps, model minus flat +3.024 to +105.274 ps (early: allowed -2.0 to 0), worst at reg_rdata[27] cfg_clk fall (model 207.80, flat 102.53), 810 optimistic, 0 beyond 2.0 ps
 
 Layout
 ------
