@@ -11,11 +11,11 @@ signoff from an empty build folder on commit 40e9134 gave SIGNOFF PASS
 whose netlist and extracted wires equal those of run 13 (Runs, 13 whole run
 with the clock tree's trunk registers moved, and sign-off), where the
 hand-off views were written. Revision 2, which the tree now holds, is
-signed off on the ECO database of one make signoff from an empty build
-folder on a271f2f: the sign-off command, run a second time on that
-database, gave SIGNOFF PASS, and the views written from it pass their check
-(Runs, 19 revision 2 laid out by the flow, with the ports masked by the
-reset).
+release 1.2 and is signed off on the ECO database of one make signoff from
+an empty build folder on a271f2f: the sign-off command, run a second time on
+that database, gave SIGNOFF PASS, as did its release run, and the views
+written from it pass their check (Runs, 19 revision 2 laid out by the flow,
+with the ports masked by the reset).
 
 The measured figures below come from the routed database of run 07 (Runs,
 07 routed design and the first whole sign-off run). That database was built

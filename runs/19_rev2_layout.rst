@@ -221,6 +221,29 @@ passed because the check failed there (17:14 to 17:36)::
 
     FAIL ff:clock_to_output_early: 810 arcs, flat 95.9 to 407.6 ps, model minus flat +3.024 to +105.274 ps (early: allowed -2.0 to 0), worst at reg_rdata[27] cfg_clk fall (model 207.80, flat 102.53), 810 optimistic, 0 beyond 2.0 ps
 
+Release run
+-----------
+
+``signoff run signoff/pamlico_cmp.toml -j 6 -D variant=base_eco --release
+--out build/signoff/release`` in a clean checkout of 55465f2 whose build
+folder is run 19's, with the locked limits beside it to compare (17:15 to
+18:04, beside ``make check-views-swapped`` and ``.ci/run``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 754 s
+    PASS  slack        36 of 36 items passed, 1045 s
+    PASS  gatesim      24 of 24 items passed, 1431 s
+    PASS  clocks       16 of 16 items passed, 1905 s
+    PASS  drc          3 of 3 items passed, 2350 s
+    PASS  routing      5 of 5 items passed, 2517 s
+    PASS  mutants      2 of 2 items passed, 2546 s
+    PASS  rtl          7 of 7 items passed, 2958 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pamlico_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group passed as in the second sign-off run; the record check
+compared the figures with the runs/signoff.csv that that run wrote.
+
 Layout
 ------
 
@@ -232,8 +255,6 @@ What was not checked
 
 * The first sign-off run gave no verdict (the routing group and the record
   had not ended); the second gave SIGNOFF PASS on the same database.
-* ``signoff run --release`` is recorded in the README (Release 1.2) once
-  it has run.
 * The port budgets of the three gated outputs were read at placement with
   ideal clocks (above); sign-off's slack group, which passed, times them
   with the rest, and its figures for them were not read.
